@@ -1,0 +1,226 @@
+Attribute decoder interface
+===========================
+
+The block has three streams on its north edge, a register port on its
+south edge, and the clocks, resets and test ports. This document gives
+what you see at each port, fully enough to verify the block from its
+pins. The function that links the streams is in the specification.
+
+Ports
+-----
+
+Streams, north edge, in the stream switch's pin order (west to east, each
+stream's valid and ready first, then data from bit 0 upward):
+
+=============== ==== ===== =====================================================
+Port            Dir  Width Meaning
+=============== ==== ===== =====================================================
+``geom_valid``  in   1     Geometry word valid
+``geom_ready``  out  1     Geometry word taken
+``geom_data``   in   64    x [15:0], y [31:16], z [47:32], bits 63:48 ignored
+``res_valid``   in   1     Residual word valid
+``res_ready``   out  1     Residual word taken
+``res_data``    in   48    Residual of component c at [14c+13:14c] (signed),
+                           predictor index [43:42], bits 47:44 ignored
+``out_valid``   out  1     Color word valid
+``out_ready``   in   1     Color word taken
+``out_data``    out  64    Component c at [10c+9:10c], point index [40:30],
+                           level [44:41], last point of slice [63], others 0
+=============== ==== ===== =====================================================
+
+South edge:
+
+=============== ==== ===== =====================================================
+Port            Dir  Width Meaning
+=============== ==== ===== =====================================================
+``clk``         in   1     Core clock, 1.0 GHz
+``rst_n``       in   1     Core reset, active low, asynchronous
+``cfg_clk``     in   1     Register port clock, 100 MHz, asynchronous to ``clk``
+``cfg_rst_n``   in   1     Register port reset, active low, asynchronous
+``cfg_req``     in   1     Request, held until acknowledged
+``cfg_write``   in   1     1 for a write, 0 for a read
+``cfg_addr``    in   6     Register address
+``cfg_wdata``   in   32    Write data
+``cfg_ack``     out  1     Acknowledge, high for one ``cfg_clk`` cycle
+``cfg_rdata``   out  32    Read data in the acknowledge cycle, 0 otherwise
+``cfg_irq``     out  1     Slice-done interrupt, a level on ``cfg_clk``
+``test_clk``    in   1     Test clock, 200 MHz
+``test_mode``   in   1     Test mode
+``scan_en``     in   1     Scan shift enable
+``scan_in``     in   16    Scan chain inputs, chain c of group g on bit 4g+c
+``scan_out``    out  16    Scan chain outputs, same numbering
+=============== ==== ===== =====================================================
+
+Streams
+-------
+
+Each stream uses valid/ready on ``clk``. A word is transferred at a rising
+edge of ``clk`` at which both valid and ready are high. The block keeps
+``out_valid`` and ``out_data`` steady from the cycle ``out_valid`` rises
+until the word is taken. It never waits for ``out_ready`` before raising
+``out_valid``, and never waits for ``geom_valid`` or ``res_valid`` before
+raising a ready. The block accepts input words whose valid falls before
+they are taken.
+
+A slice moves through the streams as follows:
+
+#. Exactly ``N`` geometry words are taken, in point index order, once the
+   slice is active. ``geom_ready`` is low at all other times.
+#. Exactly ``N`` residual words are taken, in decoding rank order, once the
+   slice is active. ``res_ready`` is low at all other times. Residuals
+   may be taken before the geometry is complete.
+#. Exactly ``N`` color words are sent, in decoding rank order. The word of
+   rank ``N-1`` has bit 63 set.
+
+The slice ends when its last color word is taken. The next slice becomes
+active only after that, so the streams of two slices never interleave.
+
+In the prediction phase, with ``res_valid`` and ``out_ready`` held high,
+one color word is sent every four ``clk`` cycles.
+
+Registers
+---------
+
+Addresses are word addresses on ``cfg_addr``. Reads of unlisted addresses
+return 0 and writes to them, and to read-only fields, are ignored. Every
+access is acknowledged.
+
+===== ============== ====== ======= =========================================
+Addr  Name           Access Default Fields
+===== ============== ====== ======= =========================================
+0x00  ``CONTROL``    W      0       [0] start: arms the next slice
+0x01  ``POINTS``     RW     2047    [10:0] point count minus one
+0x02  ``LEVELS``     RW     15      [3:0] level count minus one
+0x03  ``BASE``       RW     15      [3:0] base node size, as ``B`` in ``2^B``
+0x04  ``THRESHOLD``  RW     1023    [9:0] spread threshold ``T``
+0x05  ``STATUS``     R/W1C  0       [0] slice active, [1] start pending,
+                                    [2] points written, [5:4] phase,
+                                    [8] start ignored, [9] start rejected
+0x06  ``IRQ_STATUS`` R/W1C  0       [0] slice done
+0x07  ``IRQ_ENABLE`` RW     0       [0] interrupt enable
+0x08  ``SLICES``     R      0       [15:0] slices completed, modulo 65,536
+===== ============== ====== ======= =========================================
+
+``POINTS``, ``LEVELS``, ``BASE`` and ``THRESHOLD`` are the shadow set. A
+read returns the value last written. A write changes only the shadow set,
+never the parameters of a slice that is already armed or running.
+
+``STATUS`` phase is 0 when idle, 1 in ingest, 2 in ordering and 3 in
+prediction. Bits 8 and 9 are sticky and are cleared by writing 1 to them.
+Bit 2 is set by every write of ``POINTS`` and cleared when a start is
+accepted.
+
+``cfg_irq`` is high while ``IRQ_STATUS[0]`` and ``IRQ_ENABLE[0]`` are both
+set, delayed by the synchronizer into ``cfg_clk`` (two to three ``cfg_clk``
+cycles).
+
+Starting a slice
+~~~~~~~~~~~~~~~~
+
+You start a slice by writing ``POINTS`` and any other parameter that
+changes, then writing 1 to ``CONTROL[0]``. A start write has one of three
+outcomes, checked in this order:
+
+#. A start is already pending: the write is rejected, ``STATUS[9]`` is set
+   and nothing else changes.
+#. ``POINTS`` has not been written since the last accepted start or core
+   reset: the write is ignored and ``STATUS[8]`` is set.
+#. Otherwise the start is accepted. The shadow set is copied into the
+   pending set, ``STATUS[1]`` is set and ``STATUS[2]`` is cleared.
+
+A pending set becomes the active set in the cycle after no slice is
+active, which is at once when the block is idle, or after the last color
+of the running slice is taken. ``STATUS[1]`` then clears and ``STATUS[0]``
+is set until the slice ends. At the end, ``IRQ_STATUS[0]`` is set and
+``SLICES`` counts up.
+
+The rule on ``POINTS`` makes a start that is repeated after a reset of
+either domain harmless: the repeat is ignored and shows in ``STATUS[8]``.
+
+Register port protocol
+~~~~~~~~~~~~~~~~~~~~~~
+
+You raise ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``
+and hold all four steady until you sample ``cfg_ack`` high at a rising edge
+of ``cfg_clk``. In the next cycle you may lower ``cfg_req`` or present the
+next request. ``cfg_ack`` is high for exactly one cycle for each access,
+with the read data on ``cfg_rdata`` (0 for a write). An access takes about
+six ``cfg_clk`` cycles, because the request and the acknowledge each cross
+between the clock domains through a two-stage synchronizer.
+
+The crossing is a four-phase handshake of two levels, a request level on
+``cfg_clk`` and an acknowledge level on ``clk``. The register port raises
+its request only while it sees the acknowledge low. The core performs the
+access once when it sees the request high and its acknowledge low, then
+raises its acknowledge, and lowers it when the request falls. Both levels
+reset to 0.
+
+Resets
+------
+
+Each reset is asynchronous at the pin and is synchronized by two stages
+into its own domain. A domain enters reset at the second rising edge of
+its clock at which the reset pin is sampled low, and leaves it at the
+second rising edge at which the pin is sampled high. Hold a reset low for
+at least two cycles of its clock.
+
+Core reset (``rst_n``)
+  Abandons the slice and any pending start, empties the streams' buffers,
+  returns every register to its default and clears ``STATUS`` and the
+  interrupt. Memory contents are not cleared and are not used again.
+  While the core is in reset, ``geom_ready``, ``res_ready`` and
+  ``out_valid`` are low, so no stream word is transferred, and no register
+  access is performed or acknowledged. Words offered on the streams during
+  the first two edges of a reset may still be taken.
+
+Register port reset (``cfg_rst_n``)
+  Clears only the request level and ``cfg_ack``. While it is in reset,
+  ``cfg_ack`` is low. ``cfg_irq`` keeps following the core.
+
+Outcome where requests meet
+---------------------------
+
+=============================================== ==============================
+Case                                            Outcome
+=============================================== ==============================
+Parameter write during a slice                  Changes the shadow set only.
+                                                The running slice and a
+                                                pending one keep their values.
+Start write while a slice is running, none      Accepted. The slice starts
+pending                                         after the running one ends.
+Start write while a start is pending            Rejected (``STATUS[9]``).
+Start write without a new ``POINTS`` write      Ignored (``STATUS[8]``).
+Write 1 to ``IRQ_STATUS[0]`` as a slice ends    The slice end wins and the bit
+                                                stays set.
+Core reset during an access                     The access waits, without
+                                                acknowledge, until the core
+                                                leaves reset, and is then
+                                                performed. A write that was
+                                                already performed is performed
+                                                again.
+Register port reset during an access            The access may or may not be
+                                                performed. Repeat it after
+                                                the reset.
+Request in the first cycle after a reset ends   Performed normally.
+Core reset during a slice                       The slice is abandoned. Stream
+                                                words beyond those taken stay
+                                                with their senders.
+Residuals left by an abandoned slice            Taken by the next slice.
+                                                Restart the entropy decoder
+                                                before the start write.
+Residual or geometry offered with no active     Not taken.
+slice, or beyond ``N``
+Back pressure on the color stream               The prediction stops, and
+                                                residuals are taken only as
+                                                buffer space frees.
+=============================================== ==============================
+
+Test mode
+---------
+
+While ``test_mode`` is high every register is clocked from ``test_clk``,
+and ``geom_ready``, ``res_ready``, ``out_valid``, ``cfg_ack`` and
+``cfg_irq`` are held low, so no transfer happens on any port. In shift
+(``scan_en`` high) the four scan groups shift on successive ``test_clk``
+edges, one group an edge. The memories are not accessed while ``scan_en``
+is high.
