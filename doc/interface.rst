@@ -57,7 +57,8 @@ Streams
 Each stream uses valid/ready on ``clk``. A word is transferred at a rising
 edge of ``clk`` at which both valid and ready are high. The block keeps
 ``out_valid`` and ``out_data`` steady from the cycle ``out_valid`` rises
-until the word is taken. It never waits for ``out_ready`` before raising
+until the word is taken, except that ``out_valid`` falls on entering a
+core reset or test mode. It never waits for ``out_ready`` before raising
 ``out_valid``, and never waits for ``geom_valid`` or ``res_valid`` before
 raising a ready. The block accepts input words whose valid falls before
 they are taken.
@@ -88,7 +89,8 @@ access is acknowledged.
 ===== ============== ====== ======= =========================================
 Addr  Name           Access Default Fields
 ===== ============== ====== ======= =========================================
-0x00  ``CONTROL``    W      0       [0] start: arms the next slice
+0x00  ``CONTROL``    W      0       [0] start: arms the next slice,
+                                    reads as 0
 0x01  ``POINTS``     RW     2047    [10:0] point count minus one
 0x02  ``LEVELS``     RW     15      [3:0] level count minus one
 0x03  ``BASE``       RW     15      [3:0] base node size, as ``B`` in ``2^B``
@@ -128,14 +130,22 @@ outcomes, checked in this order:
 #. Otherwise the start is accepted. The shadow set is copied into the
    pending set, ``STATUS[1]`` is set and ``STATUS[2]`` is cleared.
 
-A pending set becomes the active set in the cycle after no slice is
-active, which is at once when the block is idle, or after the last color
-of the running slice is taken. ``STATUS[1]`` then clears and ``STATUS[0]``
+A start is judged on the state at the beginning of the cycle in which the
+core performs it. A pending set becomes the active set in the cycle after
+no slice is active, which is at once when the block is idle, or after the
+last color of the running slice is taken. A start performed in the cycle
+in which a pending set becomes active is therefore rejected. ``STATUS[1]`` then clears and ``STATUS[0]``
 is set until the slice ends. At the end, ``IRQ_STATUS[0]`` is set and
 ``SLICES`` counts up.
 
 The rule on ``POINTS`` makes a start that is repeated after a reset of
-either domain harmless: the repeat is ignored and shows in ``STATUS[8]``.
+either domain harmless. The repeat is ignored, or rejected if the first
+start is still pending, and shows in ``STATUS[8]`` or ``STATUS[9]``.
+
+A core reset returns every parameter to its default. After a core reset,
+write every parameter again before the next start, because a reset that
+falls between the writes for one slice cannot be seen from the register
+port except by reading the parameters back.
 
 Register port protocol
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -170,8 +180,10 @@ Core reset (``rst_n``)
   interrupt. Memory contents are not cleared and are not used again.
   While the core is in reset, ``geom_ready``, ``res_ready`` and
   ``out_valid`` are low, so no stream word is transferred, and no register
-  access is performed or acknowledged. Words offered on the streams during
-  the first two edges of a reset may still be taken.
+  access is performed. An access that the core performed before the reset
+  can still be acknowledged during it, with the data it read then.
+  Words offered on the streams during the first two edges of a reset may
+  still be taken.
 
 Register port reset (``cfg_rst_n``)
   Clears only the request level and ``cfg_ack``. While it is in reset,
@@ -192,12 +204,16 @@ Start write while a start is pending            Rejected (``STATUS[9]``).
 Start write without a new ``POINTS`` write      Ignored (``STATUS[8]``).
 Write 1 to ``IRQ_STATUS[0]`` as a slice ends    The slice end wins and the bit
                                                 stays set.
-Core reset during an access                     The access waits, without
-                                                acknowledge, until the core
-                                                leaves reset, and is then
-                                                performed. A write that was
-                                                already performed is performed
-                                                again.
+Core reset during an access                     If the core performed the
+                                                access before the reset and
+                                                its acknowledge had crossed,
+                                                the access is acknowledged
+                                                (a write is then undone by
+                                                the reset). Otherwise it
+                                                waits, without acknowledge,
+                                                until the core leaves reset,
+                                                and is then performed, again
+                                                if it had been performed.
 Register port reset during an access            The access may or may not be
                                                 performed. Repeat it after
                                                 the reset.
@@ -205,9 +221,13 @@ Request in the first cycle after a reset ends   Performed normally.
 Core reset during a slice                       The slice is abandoned. Stream
                                                 words beyond those taken stay
                                                 with their senders.
-Residuals left by an abandoned slice            Taken by the next slice.
-                                                Restart the entropy decoder
-                                                before the start write.
+Stream words left by an abandoned slice         Taken by the next slice.
+                                                Restart the geometry and
+                                                entropy decoders before the
+                                                start write.
+Start and pending-to-active in one cycle        Rejected (``STATUS[9]``).
+Read of ``STATUS`` or ``SLICES`` as a slice     Either value. The order is
+ends                                            free.
 Residual or geometry offered with no active     Not taken.
 slice, or beyond ``N``
 Back pressure on the color stream               The prediction stops, and
@@ -220,7 +240,16 @@ Test mode
 
 While ``test_mode`` is high every register is clocked from ``test_clk``,
 and ``geom_ready``, ``res_ready``, ``out_valid``, ``cfg_ack`` and
-``cfg_irq`` are held low, so no transfer happens on any port. In shift
-(``scan_en`` high) the four scan groups shift on successive ``test_clk``
-edges, one group an edge. The memories are not accessed while ``scan_en``
-is high.
+``cfg_irq`` are held low, so no transfer happens on any port. The
+memories are not accessed while ``scan_en`` is high.
+
+In shift (``scan_en`` high) the four scan groups shift on rising edges of
+``test_clk``, one group an edge. Counting from the first rising edge at
+which ``scan_en`` is sampled high as edge 0, group ``g`` shifts on edges
+``4n+g``. A chain samples its ``scan_in`` bit at its group's edges, and its
+``scan_out`` bit changes after them. The scan flops have only an inverted
+output, so a chain inverts every bit that passes a flop. In capture
+(``scan_en`` low) all four groups take every edge.
+
+After test mode, assert both resets before any transfer, because the
+scanned state is arbitrary.

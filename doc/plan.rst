@@ -40,7 +40,8 @@ is the first level at which it opens a node:
 * any other point has level ``min(L-1, max(0, B-h))``.
 
 Points that open no node down to the finest level join the last level,
-so ``L`` levels always hold the whole slice. The block does not check
+so ``L`` levels always hold the whole slice. When ``L-1`` is larger than
+``B``, the levels from ``B+1`` to ``L-2`` stay empty, which is valid. The block does not check
 that the geometry is in Morton order. Other orders give valid but poorer
 levels.
 
@@ -79,8 +80,9 @@ words in memory that belong to a longer earlier slice are never used,
 because their index is at least ``N``.
 
 The two sets together are the "parent and sibling nodes" of the
-requirements. A parent node that holds more than eight children can have
-earlier siblings outside the last 16 ranks. Those are not candidates.
+requirements. The last level also collects every finer and every
+duplicated point, so a node can hold more than eight points of the last
+level. Its earlier points outside the last 16 ranks are not candidates.
 
 Nearest three
 ~~~~~~~~~~~~~
@@ -95,7 +97,8 @@ Weights
 ~~~~~~~
 
 The weights are the normalized inverse squared distances, as in G-PCC, in
-this fixed-point form. Weights ``w0``, ``w1`` and ``w2`` are 17-bit
+this fixed-point form. The requirements' inverse distance is read as
+G-PCC's, which weights by the inverse of the squared distance. Weights ``w0``, ``w1`` and ``w2`` are 17-bit
 fractions of 65,536.
 
 * With no neighbor, every weight is 0.
@@ -131,3 +134,27 @@ Reconstruction
 Each component of the color is the prediction plus the 14-bit signed
 residual, clipped to 0 to 1,023. The color is stored for later points and
 sent out with the point's index, level and a last-point flag.
+
+Reference model
+---------------
+
+The reference model, ``model/attr_model.py``, follows the function above
+with Python integers and floor division only. You check a case file with
+``python3 model/attr_model.py tests/cases/NAME.memh``. It decodes the
+slice again and exits with 1 when any expected color differs, or when the
+file has a malformed line, the wrong word count or reserved bits set. Add
+``--dump`` to print, for each rank, the index, level, count, parent,
+neighbor ranks, distances, weights, spread, predictor choice, prediction
+and color, which you compare against the RTL when a case fails.
+
+The case files in ``tests/cases`` are written by ``python3
+model/gen_cases.py`` from fixed seeds and must not be edited by hand.
+Each holds a header, the geometry by index, the residuals by rank and the
+expected colors by rank, with random values in the ignored bits.
+
+``python3 -m unittest model/test_model.py`` checks the model against
+values worked out by hand from the definitions. These cover the weight
+example, the level rule and its clamps, ties, several neighbors at
+distance zero, clipping, each predictor index, rank 0, the window's rank
+bound and the siblings case. It also re-decodes every case file and
+checks that each case has the property it exists for.

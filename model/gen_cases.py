@@ -1,0 +1,321 @@
+#!/usr/bin/env python3
+"""Testbench case generator"""
+
+import math
+import os
+import random
+import sys
+
+import attr_model
+
+CASE_DIR = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+COORDINATE_MAX = 0xFFFF
+
+
+# Point clouds
+
+def morton_key(point):
+    key = 0
+    for bit in range(16):
+        for axis, value in enumerate(point):
+            key |= ((value >> bit) & 1) << (3 * bit + 2 - axis)
+    return key
+
+
+def morton_sorted(points):
+    return sorted(points, key=morton_key)
+
+
+def clamp(value):
+    return min(COORDINATE_MAX, max(0, value))
+
+
+def site(code, origin):
+    x = y = z = 0
+    for bit in range(16):
+        x |= ((code >> (3 * bit + 2)) & 1) << bit
+        y |= ((code >> (3 * bit + 1)) & 1) << bit
+        z |= ((code >> (3 * bit)) & 1) << bit
+    return (origin[0] + x, origin[1] + y, origin[2] + z)
+
+
+def grid(origin, size):
+    return morton_sorted([(origin[0] + x, origin[1] + y, origin[2] + z)
+                          for x in range(size[0]) for y in range(size[1]) for z in range(size[2])])
+
+
+def jittered_cube(rng, origin, edge_bits, count):
+    codes = rng.sample(range(1 << (3 * edge_bits)), count)
+    return morton_sorted([site(code, origin) for code in codes])
+
+
+def uniform_cloud(rng, origin, edge, count):
+    return morton_sorted([tuple(clamp(o + rng.randrange(edge)) for o in origin) for _ in range(count)])
+
+
+def clustered_cloud(rng, origin, edge, count, clusters, radius):
+    centers = [tuple(o + rng.randrange(edge) for o in origin) for _ in range(clusters)]
+    points = []
+    for _ in range(count):
+        center = rng.choice(centers)
+        points.append(tuple(clamp(c + rng.randint(-radius, radius) + rng.randint(-radius, radius))
+                            for c in center))
+    return morton_sorted(points)
+
+
+def sphere_surface(rng, center, radius, count):
+    points = []
+    while len(points) < count:
+        x = rng.randint(-radius, radius)
+        y = rng.randint(-radius, radius)
+        if x * x + y * y > radius * radius:
+            continue
+        z = math.isqrt(radius * radius - x * x - y * y) * rng.choice((-1, 1))
+        points.append((clamp(center[0] + x), clamp(center[1] + y), clamp(center[2] + z)))
+    return morton_sorted(points)
+
+
+def random_octree(rng, count):
+    # Branch by about 1.65 a level so that every one of the 16 node sizes opens some points.
+    nodes = [(0, 0, 0)]
+    for depth in range(16):
+        edge = 1 << (15 - depth)
+        children = []
+        for node in nodes:
+            octants = rng.sample(range(8), rng.choice((1, 1, 1, 2, 2, 2, 2, 3)))
+            for octant in octants:
+                children.append((node[0] + edge * (octant >> 2),
+                                 node[1] + edge * ((octant >> 1) & 1),
+                                 node[2] + edge * (octant & 1)))
+        nodes = children
+    return morton_sorted(rng.sample(nodes, count))
+
+
+def add_duplicates(rng, points, percent):
+    result = []
+    for point in points:
+        result.append(point)
+        if rng.randrange(100) < percent:
+            result.extend([point] * rng.randint(1, 3))
+    return result
+
+
+# Residuals
+
+MIXED_KINDS = ("smooth",) * 6 + ("random",) * 2 + ("wide",)
+
+def triangle(value):
+    value %= 2048
+    return value if value < 1024 else 2047 - value
+
+
+def smooth_color(point, rng):
+    x, y, z = point
+    base = (triangle(3 * x + 2 * y + z), triangle(x + 5 * y + 2 * z), triangle(2 * x + y + 7 * z))
+    return [min(1023, max(0, value + rng.randint(-8, 8))) for value in base]
+
+
+def make_residuals(rng, points, count, levels, base_size, threshold, style):
+    plans = attr_model.plan_slice(points, count, levels, base_size)
+    colors = []
+    residuals = []
+    for plan in plans:
+        predictor = rng.randrange(4)
+        prediction, _, _ = attr_model.predict(plan, colors, threshold, predictor)
+
+        kind = style
+        if style == "mixed":
+            kind = rng.choice(MIXED_KINDS)
+
+        if kind == "random":
+            target = [rng.randrange(1024) for _ in range(3)]
+            values = [t - p for t, p in zip(target, prediction)]
+        elif kind == "smooth":
+            target = smooth_color(points[plan.index], rng)
+            values = [t - p for t, p in zip(target, prediction)]
+        else:
+            values = [rng.randint(-8192, 8191) for _ in range(3)]
+
+        color = attr_model.reconstruct(prediction, values)
+        colors.append(color)
+        residuals.append(attr_model.pack_residual(values, predictor) | (rng.randrange(16) << 44))
+    return residuals
+
+
+# Case files
+
+def write_case(name, seed, points, levels, base_size, threshold, style, note=""):
+    rng = random.Random(seed * 7919 + 1)
+    count = len(points)
+    residuals = make_residuals(rng, points, count, levels, base_size, threshold, style)
+    expected = attr_model.decode_slice(points, residuals, count, levels, base_size, threshold)
+
+    lines = [
+        "// Generated by model/gen_cases.py, do not edit by hand.",
+        ("// %s: N %d, L %d, B %d, T %d, residuals %s, seed %d. %s"
+         % (name, count, levels, base_size, threshold, style, seed, note)).rstrip(),
+        "// Words: header, geometry by index, residuals by rank, expected colors by rank.",
+        "%016x" % attr_model.pack_header(count, levels, base_size, threshold),
+    ]
+    for x, y, z in points:
+        lines.append("%016x" % (x | (y << 16) | (z << 32) | (rng.randrange(1 << 16) << 48)))
+    lines += ["%016x" % word for word in residuals]
+    lines += ["%016x" % word for word in expected]
+
+    path = os.path.join(CASE_DIR, name + ".memh")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    levels_used = len(set(attr_model.point_levels(points, levels, base_size)))
+    print("  %-13s N %4d  L %2d  B %2d  T %4d  %2d levels used  %s"
+          % (name, count, levels, base_size, threshold, levels_used, style))
+    return expected
+
+
+def require(condition, message):
+    if not condition:
+        raise SystemExit("gen_cases: " + message)
+
+
+# Cases
+
+def workload_cases():
+    write_case("workload_a", 101, grid((1024, 2048, 512), (16, 16, 8)), 5, 4, 128, "random")
+    rng = random.Random(102)
+    write_case("workload_b", 102, jittered_cube(rng, (4096, 4096, 4096), 4, 2048), 4, 4, 256, "random")
+
+
+def chain_case():
+    points = [(1000 + i, 500, 77) for i in range(2048)]
+    write_case("chain", 201, points, 1, 11, 1023, "smooth")
+
+    plans = attr_model.plan_slice(points, len(points), 1, 11)
+    require(all(plan.neighbors[0] == plan.rank - 1 for plan in plans[1:]),
+            "chain: a nearest neighbor is not the previous rank")
+
+
+def random_cases():
+    shapes = [
+        ("random_0", 301, "uniform", 2048),
+        ("random_1", 302, "clustered", 1337),
+        ("random_2", 303, "surface", 2048),
+        ("random_3", 304, "uniform", 9),
+        ("random_4", 305, "clustered", 513),
+        ("random_5", 306, "surface", 1791),
+    ]
+    for name, seed, shape, count in shapes:
+        rng = random.Random(seed)
+        edge_bits = rng.randint(4, 16)
+        origin = tuple(rng.randrange(1 << (16 - edge_bits)) << edge_bits for _ in range(3))
+        unique = count - count // 20
+        if shape == "uniform":
+            points = uniform_cloud(rng, origin, 1 << edge_bits, unique)
+        elif shape == "clustered":
+            points = clustered_cloud(rng, origin, 1 << edge_bits, unique, rng.randint(2, 12),
+                                     rng.randint(2, 1 << max(2, edge_bits - 4)))
+        else:
+            radius = rng.randint(40, 1 << max(6, min(14, edge_bits - 1)))
+            center = tuple(rng.randint(radius, COORDINATE_MAX - radius) for _ in range(3))
+            points = sphere_surface(rng, center, radius, unique)
+        points = add_duplicates(rng, points, 2)[:count]
+        while len(points) < count:
+            points.append(points[-1])
+
+        levels = rng.randint(1, 16)
+        base_size = min(15, max(0, edge_bits - 1 + rng.randint(-3, 2)))
+        threshold = rng.randrange(1024)
+        write_case(name, seed, points, levels, base_size, threshold, "mixed", shape + " cloud.")
+
+
+def duplicate_case():
+    rng = random.Random(401)
+    sites = jittered_cube(rng, (300, 300, 300), 4, 180)
+    points = []
+    for point in sites:
+        points.extend([point] * rng.choice((1, 1, 2, 3, 4, 5, 6)))
+    write_case("dup", 401, points, 4, 4, 200, "mixed", "Runs of duplicated points.")
+
+    plans = attr_model.plan_slice(points, len(points), 4, 4)
+    require(any(plan.distances[:2] == [0, 0] for plan in plans), "dup: no point with two neighbors at distance 0")
+
+
+def region_cases():
+    # The short slice is the first 1001 points of the full one. The full slice continues
+    # with a point far away and then a copy of point 1000, which therefore opens a coarse
+    # node. A lane that reads past N in the short slice sees that copy at distance 0 with
+    # an early rank.
+    rng = random.Random(501)
+    first = jittered_cube(rng, (8192, 8192, 8192), 4, 1001)
+    second = jittered_cube(rng, (8192, 8192, 8192), 4, 1046)
+    full = first + [second[0], first[-1]] + second[1:]
+    levels, base_size, threshold = 4, 4, 150
+    write_case("full_region", 501, full, levels, base_size, threshold, "mixed",
+               "Second sample of the region after index 1000.")
+    write_case("short_region", 502, first, levels, base_size, threshold, "mixed",
+               "First 1001 points of full_region.")
+
+    full_levels = attr_model.point_levels(full, levels, base_size)
+    short_levels = attr_model.point_levels(first, levels, base_size)
+    require(len(full) == 2048 and len(first) == 1001, "region: wrong point counts")
+    require(full[1002] == first[1000] and full_levels[1002] < short_levels[1000],
+            "region: stale word 1002 is not a coarser copy of point 1000")
+
+
+def level_cases():
+    rng = random.Random(601)
+    points = clustered_cloud(rng, (20000, 30000, 10000), 1 << 10, 500, 5, 40)
+    write_case("levels_1", 601, points, 1, 9, 100, "mixed")
+
+    rng = random.Random(602)
+    points = random_octree(rng, 2048)
+    require(len(points) == 2048, "levels_16: octree too small")
+    write_case("levels_16", 602, points, 16, 15, 300, "mixed")
+    require(len(set(attr_model.point_levels(points, 16, 15))) == 16, "levels_16: not every level is used")
+
+
+def small_cases():
+    write_case("one_point", 701, [(12345, 23456, 34567)], 3, 7, 0, "wide")
+
+    rng = random.Random(702)
+    points = jittered_cube(rng, (40960, 16384, 2048), 4, 1500)
+    write_case("wide_node", 702, points, 3, 4, 80, "mixed", "Level 2 points far from their parents.")
+    plans = attr_model.plan_slice(points, len(points), 3, 4)
+    require(max(plan.index - plan.parent for plan in plans) > 32, "wide_node: no node wider than 32 indices")
+
+    rng = random.Random(703)
+    points = []
+    for child in range(8):
+        corner = (8 * (child >> 2), 8 * ((child >> 1) & 1), 8 * (child & 1))
+        codes = sorted(rng.sample(range(1, 512), 39))
+        points += [site(0, (256 + corner[0], 512 + corner[1], 768 + corner[2]))]
+        points += [site(code, (256 + corner[0], 512 + corner[1], 768 + corner[2])) for code in codes]
+    write_case("siblings", 703, points, 3, 4, 60, "mixed", "Eight children of 40 points in one parent.")
+
+    rng = random.Random(801)
+    points = clustered_cloud(rng, (0, 0, 0), 64, 1200, 4, 6)
+    write_case("params_old", 801, points, 6, 6, 40, "mixed")
+    rng = random.Random(802)
+    points = sphere_surface(rng, (3000, 3000, 3000), 200, 900)
+    write_case("params_new", 802, points, 3, 9, 700, "mixed")
+
+    rng = random.Random(901)
+    points = uniform_cloud(rng, (100, 200, 300), 64, 300)
+    write_case("reset_small", 901, points, 5, 6, 90, "mixed")
+
+
+def main():
+    os.makedirs(CASE_DIR, exist_ok=True)
+    print("gen_cases: writing %s" % os.path.normpath(CASE_DIR))
+    workload_cases()
+    chain_case()
+    random_cases()
+    duplicate_case()
+    region_cases()
+    level_cases()
+    small_cases()
+    print("gen_cases: done")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
