@@ -1,0 +1,14 @@
+# Implementation constraints, all modes at once
+
+source constraints/core_clocks.sdc
+source constraints/test_clock.sdc
+
+# test_mode selects either the functional clocks or test_clk at every clock mux, never both,
+# so the two sets are exclusive behind the muxes. test_mode and scan_en stay free here so
+# that placement and repair see the shift and capture paths as well.
+set_clock_groups -logically_exclusive -group {clk cfg_clk} -group {test_clk}
+
+source constraints/environment.sdc
+source constraints/stream_ports.sdc
+source constraints/register_port.sdc
+source constraints/test_ports.sdc

@@ -1,0 +1,5 @@
+# Test clock
+
+create_clock -name test_clk -period 5000 [get_ports test_clk]
+set_clock_uncertainty -setup 150 [get_clocks test_clk]
+set_clock_uncertainty -hold 8 [get_clocks test_clk]

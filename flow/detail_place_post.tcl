@@ -1,0 +1,2 @@
+# Detailed placement database as DEF
+write_def $::env(RESULTS_DIR)/3_5_place_dp.def

@@ -1,0 +1,189 @@
+# Flow from synthesis through placement
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(PROJECT_ROOT)/tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS ?= 8
+PYTHON ?= python3
+
+FLOW_DESIGN = attr_decoder
+SYNTH_DIR = $(PROJECT_ROOT)/build/synth
+FLOW_DIR = $(PROJECT_ROOT)/build/flow
+STAMP_DIR = $(FLOW_DIR)/stamps
+FLOW_RESULTS = $(FLOW_DIR)/results/asap7/$(FLOW_DESIGN)/base
+FLOW_REPORTS = $(FLOW_DIR)/reports/asap7/$(FLOW_DESIGN)/base
+SYNTH_NETLIST = $(SYNTH_DIR)/$(FLOW_DESIGN).v
+
+# Sources, package first
+FLOW_RTL_FILES ?= $(PROJECT_ROOT)/rtl/attr_pkg.sv \
+             $(filter-out %/attr_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+FLOW_SDC_FILES = $(sort $(wildcard $(PROJECT_ROOT)/constraints/*.sdc))
+
+# Synthesis settings, slow corner
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR = $(ASAP7_DIR)/lib/NLDM
+VT_FLAVORS = LVT RVT SLVT
+SYNTH_LIB_FILES = $(foreach vt,$(VT_FLAVORS), \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+  $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeram_256x64.lib
+SYNTH_LEF_FILES = $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram_256x64.lef
+
+# Flops without a scan twin, and the platform's cells barred against congestion
+NO_SCAN_FLOPS = DFFHQx4* DFFL* DFFASR* DHL* DLL*
+CONGESTION_CELLS = *x1p*_ASAP7* *xp*_ASAP7*
+SYNTH_DONT_USE = $(CONGESTION_CELLS) $(NO_SCAN_FLOPS) SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+FLOW_DONT_USE = $(CONGESTION_CELLS) $(NO_SCAN_FLOPS) SDF* ICG*
+
+SYNTH_ENV = DESIGN_NAME=$(FLOW_DESIGN) \
+  SYNTH_THREADS=$(FLOW_THREADS) \
+  SYNTH_LIB_FILES="$(strip $(SYNTH_LIB_FILES))" \
+  TECH_LEF=$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  SYNTH_LEF_FILES="$(strip $(SYNTH_LEF_FILES))" \
+  SET_RC_TCL=$(ASAP7_DIR)/setRC.tcl \
+  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+  SYNTH_CLOCK_GATE=ICGx1_ASAP7_75t_R \
+  SYNTH_KEEP_CELLS="*u_group_gate* *u_cfg_gate* *clock_ctrl*u_*mux*" \
+  SYNTH_EFFORT=medium \
+  SYNTH_INCLUDE=$(PROJECT_ROOT)/rtl \
+  SYNTH_RTL_FILES="$(strip $(FLOW_RTL_FILES))" \
+  SYNTH_SDC_DIR=/opt/signoff \
+  SYNTH_SDC=constraints/flow.sdc
+
+# Layout flow, run from the project root so that the constraints find their parts
+ORFS = $(MAKE) --no-print-directory -C $(PROJECT_ROOT) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+  WORK_HOME=$(FLOW_DIR) \
+  PROJECT_ROOT=$(PROJECT_ROOT) \
+  SYNTH_NETLIST=$(SYNTH_NETLIST) \
+  OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# A stamp holds the hashes of a stage's inputs and settings, and is rewritten
+# only when they change, so a stage reruns on new content, never on a new date.
+define content_stamp
+	@mkdir -p $(STAMP_DIR)
+	@{ sha256sum $(2); echo '$(3)' | sha256sum; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "Inputs of $(notdir $(basename $(1))) changed"; fi
+endef
+
+FLOOR_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,config.mk floorplan.tcl pins.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl)
+PLACE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,global_place_post.tcl detail_place_post.tcl)
+
+.PHONY: synth unit_counts floorplan global_place place flow_check flow_check_test place_report FORCE
+
+# Synthesis
+$(STAMP_DIR)/synth.hash: FORCE
+	$(call content_stamp,$@,$(FLOW_RTL_FILES) $(FLOW_SDC_FILES) $(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/tools/tools.mk,$(SYNTH_ENV))
+
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.hash
+	@mkdir -p $(SYNTH_DIR)
+	@echo "Synthesizing $(FLOW_DESIGN)"
+	@cd $(PROJECT_ROOT) && $(SYNTH_ENV) SYNTH_OUT_DIR=$(SYNTH_DIR) SYNTH_KEEP_UNITS=0 \
+	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@tail -8 $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_NETLIST)
+
+# Cell count by unit, from a run with the hierarchy kept
+$(SYNTH_DIR)/units/cell_usage.txt: $(STAMP_DIR)/synth.hash
+	@mkdir -p $(SYNTH_DIR)/units
+	@echo "Counting cells by unit"
+	@cd $(PROJECT_ROOT) && $(SYNTH_ENV) SYNTH_OUT_DIR=$(SYNTH_DIR)/units SYNTH_KEEP_UNITS=1 \
+	  $(SYNTH_RUN) > $(SYNTH_DIR)/units/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/units/synth.log; exit 1; }
+	@$(UNIT_COUNT_RUN) $@ > $(SYNTH_DIR)/units/unit_counts.txt
+	@cat $(SYNTH_DIR)/units/unit_counts.txt
+
+unit_counts: $(SYNTH_DIR)/units/cell_usage.txt
+
+# Floorplan: outline, pins, scan swap, macros, taps, power grid
+$(STAMP_DIR)/floorplan.hash: $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$@,$(SYNTH_NETLIST) $(FLOW_SDC_FILES) $(FLOOR_SCRIPTS) $(PROJECT_ROOT)/tools/tools.mk,$(FLOW_DONT_USE) $(FLOW_THREADS))
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(STAMP_DIR)/floorplan.hash
+	$(ORFS) do-yosys do-1_synth do-floorplan
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+# Global placement, written as DEF too
+$(STAMP_DIR)/global_place.hash: $(FLOW_RESULTS)/2_floorplan.odb FORCE
+	$(call content_stamp,$@,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(PLACE_SCRIPTS),$(FLOW_THREADS))
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(STAMP_DIR)/global_place.hash
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+global_place: $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# Repair and detailed placement
+$(STAMP_DIR)/place.hash: $(FLOW_RESULTS)/3_3_place_gp.odb FORCE
+	$(call content_stamp,$@,$(FLOW_RESULTS)/3_3_place_gp.odb $(PLACE_SCRIPTS),$(FLOW_THREADS))
+
+$(FLOW_RESULTS)/3_place.odb: $(STAMP_DIR)/place.hash
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+place: $(FLOW_RESULTS)/3_place.odb
+
+CHECK_FLOORPLAN = $(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py
+FLOORPLAN_SETTINGS = --config $(PROJECT_ROOT)/flow/config.mk \
+  --floorplan $(PROJECT_ROOT)/flow/floorplan.tcl \
+  --pdn $(PROJECT_ROOT)/flow/pdn.tcl \
+  --lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+        $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+        $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+        $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram_256x64.lef
+
+# Checks of the globally placed design, for CI
+flow_check: $(FLOW_RESULTS)/3_3_place_gp.odb
+	@for mode in flow func shift capture; do \
+	  echo "Checking $$mode constraints at global placement"; \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_check_$$mode \
+	    CHECK_SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc CHECK_DB=3_3_place_gp.odb CHECK_LEGAL=0 \
+	    || { tail -30 $(FLOW_DIR)/logs/asap7/$(FLOW_DESIGN)/base/3_check_$$mode.log; exit 1; }; \
+	done
+	$(CHECK_FLOORPLAN) $(FLOW_RESULTS)/3_3_place_gp.def $(FLOORPLAN_SETTINGS)
+
+# Legality, timing at the slow corner in functional mode, and a picture
+place_report: $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_check_place \
+	  CHECK_SDC=$(PROJECT_ROOT)/constraints/func.sdc CHECK_DB=3_place.odb CHECK_LEGAL=1
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_func \
+	  CHECK_SDC=$(PROJECT_ROOT)/constraints/func.sdc CHECK_DB=3_place.odb
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=3_picture \
+	  PICTURE_DEF=$(FLOW_RESULTS)/3_5_place_dp.def PICTURE=$(FLOW_REPORTS)/3_place.png
+
+# The checks must fail on a rotated macro, two swapped north pins, a constraint
+# that names no port and missing port budgets
+BAD_DIR = $(FLOW_DIR)/bad_inputs
+flow_check_test: $(FLOW_RESULTS)/3_3_place_gp.odb
+	@mkdir -p $(BAD_DIR)
+	@sed '0,/fakeram_256x64 + FIXED (\(.*\)) N ;/s//fakeram_256x64 + FIXED (\1) S ;/' \
+	  $(FLOW_RESULTS)/3_3_place_gp.def > $(BAD_DIR)/rotated_macro.def
+	@sed -e 's/^\( *\)- geom_data\[0\] + NET geom_data\[0\]/\1- PIN_A + NET PIN_A/' \
+	  -e 's/^\( *\)- geom_data\[1\] + NET geom_data\[1\]/\1- geom_data[0] + NET geom_data[0]/' \
+	  -e 's/PIN_A/geom_data[1]/g' $(FLOW_RESULTS)/3_3_place_gp.def > $(BAD_DIR)/swapped_pins.def
+	@for case in rotated_macro swapped_pins; do \
+	  echo "Expecting the floorplan check to fail on $$case"; \
+	  if $(CHECK_FLOORPLAN) $(BAD_DIR)/$$case.def $(FLOORPLAN_SETTINGS) > $(BAD_DIR)/$$case.log; then \
+	    echo "FAIL: $$case passed"; exit 1; \
+	  fi; \
+	  grep FAIL $(BAD_DIR)/$$case.log; \
+	done
+	@for case in unmatched_port missing_port_delays; do \
+	  echo "Expecting the placement check to fail on tests/cases/$$case.sdc"; \
+	  if $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_check_$$case \
+	      CHECK_SDC=$(PROJECT_ROOT)/tests/cases/$$case.sdc CHECK_DB=3_3_place_gp.odb CHECK_LEGAL=0 \
+	      > $(BAD_DIR)/$$case.log 2>&1; then \
+	    echo "FAIL: $$case passed"; exit 1; \
+	  fi; \
+	  grep "FAIL" $(BAD_DIR)/$$case.log; \
+	done
+	@echo "Bad inputs: 4 failed as expected"
