@@ -42,7 +42,7 @@ Port            Dir  Width Meaning
 ``cfg_addr``    in   6     Register address
 ``cfg_wdata``   in   32    Write data
 ``cfg_ack``     out  1     Acknowledge, high for one ``cfg_clk`` cycle
-``cfg_rdata``   out  32    Read data in the acknowledge cycle, 0 otherwise
+``cfg_rdata``   out  32    Read data in the acknowledge cycle, else 0 [#]_
 ``cfg_irq``     out  1     Slice-done interrupt, a level on ``cfg_clk``
 ``test_clk``    in   1     Test clock, 200 MHz
 ``test_mode``   in   1     Test mode
@@ -50,6 +50,8 @@ Port            Dir  Width Meaning
 ``scan_in``     in   16    Scan chain inputs, chain c of group g on bit 4g+c
 ``scan_out``    out  16    Scan chain outputs, same numbering
 =============== ==== ===== =====================================================
+
+.. [#] In test mode ``cfg_rdata`` is undefined, and ``cfg_ack`` is low.
 
 Streams
 -------
@@ -163,7 +165,10 @@ The crossing is a four-phase handshake of two levels, a request level on
 its request only while it sees the acknowledge low. The core performs the
 access once when it sees the request high and its acknowledge low, then
 raises its acknowledge, and lowers it when the request falls. Both levels
-reset to 0.
+reset to 0. Recovery from a register port reset relies on ``clk`` being
+much faster than ``cfg_clk``, as it is at 1.0 GHz against 100 MHz. With a
+core clock slower than the port clock, the late acknowledge of an
+abandoned request can complete the next one.
 
 Resets
 ------
@@ -181,7 +186,9 @@ Core reset (``rst_n``)
   While the core is in reset, ``geom_ready``, ``res_ready`` and
   ``out_valid`` are low, so no stream word is transferred, and no register
   access is performed. An access that the core performed before the reset
-  can still be acknowledged during it, with the data it read then.
+  can still be acknowledged during it, with the data it read then, up to
+  three ``cfg_clk`` cycles after the reset began. Repeat any write
+  acknowledged in that window.
   Words offered on the streams during the first two edges of a reset may
   still be taken.
 

@@ -135,6 +135,248 @@ Each component of the color is the prediction plus the 14-bit signed
 residual, clipped to 0 to 1,023. The color is stored for later points and
 sent out with the point's index, level and a last-point flag.
 
+Architecture
+------------
+
+Slice flow
+~~~~~~~~~~
+
+A slice passes through three phases that never overlap, and the next
+slice starts only after the last color of the previous one has been taken.
+
+#. Ingest. One geometry word a cycle. The LoD builder gives each point its
+   level, count and parent, writes the position words in pairs and the
+   node table in fours. It takes ``N + 2`` cycles.
+#. Ordering. One pass per level that holds points reads the four position
+   banks, eight points a cycle, and writes the level order (the point index
+   of each rank). A pass takes one cycle per aligned group, an empty level
+   one cycle, and the phase four cycles more, so 260 cycles for one level
+   and 4,100 for sixteen full ones.
+#. Prediction. The neighbor search walks the ranks in order, one point
+   every four cycles, and the predictor reconstructs one color every four
+   cycles.
+
+The throughput target, one point every ``ceil(32 / LANES)`` cycles, is the
+rate of the prediction phase. The bench prints it as ``point_cycles`` and
+the whole-slice time as ``slice_cycles``.
+
+Units
+~~~~~
+
+====================== ====================================================
+Module                 Job
+====================== ====================================================
+``stream_skid``        Registered handshake at each north port (three
+                       copies). Takes at most ``N`` words of a slice.
+``lod_builder``        Levels, counts, parents, position and node writes,
+                       ordering passes, level bases
+``neighbor_search``    Fetch, the eight distance lanes, nearest three and
+                       weights, one neighbor record every four cycles
+``fetch_unit``         Rank to index, own word and node entry, parent
+                       groups, 16-rank history, candidate masks
+``distance_lane``      Squared distance and rank of one candidate a cycle
+``nearest_three``      Keeps the three smallest (distance, rank) keys
+``weight_unit``        Fixed-point weights, by restoring division
+``predictor``          The fixed loop: spread, products, choice, residual
+                       add and clip
+``color_store``        Color banks, pair staging, recent colors, prefetch
+``reg_port``           Register port side of the handshake, on ``cfg_clk``
+``reg_file``           Registers, shadow, pending and active sets, slice
+                       control, on ``clk``
+``clock_ctrl``         Clock muxes, group clock gates, shift phase
+                       counter, reset synchronizers
+Wrappers               ``sram_256x128``, ``sram_256x64``, ``clock_gate``,
+                       ``clock_mux``, ``sync_cell``
+====================== ====================================================
+
+Size
+~~~~
+
+``LANES`` (in ``attr_pkg``) is 8, the largest value that the requirements
+accept. The neighbor search presents eight candidates a cycle from its
+four sets of eight (two parent groups and two halves of the history), so
+6 and 7 lanes would need a candidate buffer that is not built, and the
+package stops elaboration at any other value. The first synthesis of the
+whole block at 8 lanes gave 39,586 standard cells, 8,708 of them
+registers, against the plan's 50,000. The planned size is therefore about
+40,000 cells after synthesis and 48,000 after placement, with taps and
+buffers. Nothing was added to reach the old figure.
+
+Memories
+~~~~~~~~
+
+The macros are single-port, write whole words and give read data only in
+the cycle after the access, so each wrapper registers it and holds it to
+the next read. An address presented in cycle ``t`` gives data in cycle
+``t+2``. While ``scan_en`` is high the wrappers hold ``ce_in`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Holds
+     - Address of point or rank n
+   * - ``u_pos_bank[0..3]``
+     - fakeram_256x128
+     - Two points a word (x, y, z, count, level)
+     - bank (n >> 1) & 3, word n >> 3, half n & 1
+   * - ``u_color_bank[0..3]``
+     - fakeram_256x64
+     - Two colors a word, by rank
+     - bank (r >> 1) & 3, word r >> 3, half r & 1
+   * - ``u_node_bank[0..1]``
+     - fakeram_256x64
+     - Four parent indices a word
+     - bank (n >> 2) & 1, word n >> 3, quarter n & 3
+   * - ``u_order_bank``
+     - fakeram_256x128
+     - Eight point indices a word, by rank
+     - word r >> 3, eighth r & 7
+
+An aligned group of eight points is one word in each position bank, so one
+cycle reads a whole group. In the prediction phase a point needs its own
+word (one bank), its node entry, and the parent's two groups (two words
+in each bank), so the position banks are busy 9 of 16 bank-cycles of a
+slot. The order bank is read once per eight points. Each point reads up to
+three colors and half a color word is written.
+
+Neighbor search
+~~~~~~~~~~~~~~~
+
+The search works in four-cycle slots. In its first slot a point's index
+comes from the order word, and its own position word and node entry are
+read. In the next slot the parent's two groups are read. The eight lanes
+then take, one set a cycle, the first parent group, history ranks 0 to 7,
+the second parent group and history ranks 8 to 15. The history is held in
+registers, filled with each point's own word, so it is never read again.
+Each lane masks its candidate by the rules of the function. The nearest
+three keeps the three smallest keys, and the weight unit divides in four
+pipelined slot stages. A two-entry record buffer feeds the predictor, and
+the search holds at a slot boundary when the buffer is full.
+
+Predictor loop
+~~~~~~~~~~~~~~
+
+The loop starts when a residual is registered with its record (cycle 0).
+The neighbor colors come from three recent-color registers (the last three
+ranks) or from the color banks, which were read while the previous point
+was in the loop. The spread and the products, in carry-save form, take
+cycle 1, the sum and the choice cycle 2, and the residual add and clip
+cycle 3. The color is registered at the end of cycle 3 as the output word
+and the newest recent color, so a point whose nearest neighbor was decoded
+just before it starts four cycles after that neighbor. This meets the
+requirement of four cycles from a residual to a dependent prediction.
+
+A color word is written to its bank when its odd rank completes, in the
+first cycle that the bank is not being read, at most three cycles later.
+Every rank more than three back is therefore in the banks when it is read.
+
+Clocks and resets
+-----------------
+
+============ ============ ======== ====================== ===============
+Clock        Port         Period   Uncertainty setup/hold Modes
+============ ============ ======== ====================== ===============
+``clk``      ``clk``      1.0 ns   30 ps / 8 ps           func
+``cfg_clk``  ``cfg_clk``  10 ns    30 ps / 8 ps           func
+``test_clk`` ``test_clk`` 5.0 ns   150 ps / 8 ps          shift, capture
+============ ============ ======== ====================== ===============
+
+Three modes are signed off: ``func`` (``test_mode`` 0, ``scan_en`` 0),
+``shift`` (1, 1) and ``capture`` (1, 0). Two muxes at the core's centre
+select ``test_clk`` for the core root and the register port root in test
+mode. Four group clock gates on the core root give the group clocks, and
+a fifth gate on the register port root opens with group 0. The shift
+phase counter, two bits on the ungated core root, is cleared while
+``scan_en`` is low and decoded to four enables, so in shift exactly one
+group receives each edge, whatever state the counter powered up in. Each
+gate's enable is ``!scan_en | phase[g]``, so all gates are open in capture
+and functional mode. Synthesis adds functional clock gates for registers
+with enables, whose test enable is ``scan_en``.
+
+Each domain's reset is synchronized by two flops and used as a
+synchronous reset, because the kit's scan flops have no asynchronous
+reset. The register port crosses to the core by the four-phase level
+handshake of the interface document. Its request, acknowledge and
+interrupt levels pass through two-flop synchronizers. The held address,
+data and read data are qualified by them. Crossings are bounded by
+``set_max_delay -ignore_clock_latency`` of 1.0 ns with hold false paths,
+each with its reason in the constraints.
+
+Scan
+----
+
+Every register is a scan flop except the two shift phase counter flops.
+Synthesis maps registers to plain flops, and a script swaps them for the
+kit's scan flops after the floorplan. After global placement, registers
+are assigned to the four groups by location with balanced counts, each
+functional clock gate going wholly to one group with its registers, and
+their clock pins move to the group clocks. Group 0 is the region that
+holds the register port, whose registers shift with it. Each group is
+stitched into four chains by location, chain ``c`` of group ``g`` on
+``scan_in[4g+c]`` and ``scan_out[4g+c]``, all sixteen within 5% of each
+other in length. No chain ends on a synchronizer's first stage. The scan
+flops have only an inverted output, so chains invert at every flop.
+
+Floorplan
+---------
+
+The outline holds the standard cells with scan flops, the taps and the
+eleven macros at 53% utilization, long edge north. The first synthesis
+gave 6,625 um2 of cells with scan flops, 11,236 um2 of macros and about
+194 um2 of taps, so the core is 208.98 x 163.62 um (34,193 um2, aspect
+1.28) inside a 2.16 um margin, and the die 213.30 x 167.94 um.
+
+All macro pins are on the west edge (M4). The south row holds, west to
+east, the level order bank, the two node banks stacked, and the position
+banks in two mirrored pairs (MY facing east, R0 facing west) around the
+lane channels, with the middle pair back to back and no channel behind it.
+The color banks stand in two columns in the north-east corner, pins west
+toward the predictor. No macro is within 10 um of the north edge, and
+each pin edge has a channel of at least 10 um. The lanes take the channels
+between the position banks and the band above them.
+
+The 182 stream pins are on M5 along the north edge, west to east in the
+stream switch's order (each stream's valid and ready, then its data from
+bit 0 up: geometry, residual, color). The 113 south pins, also on M5, hold
+the register port to the west, ``clk`` and ``rst_n`` at the centre, and
+the test clock and scan ports to the east.
+
+Power grid and IR drop
+----------------------
+
+Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and
+M2 rails, straps on M5 (5.4 um pitch) and M6, and wide straps on M7, M8
+and M9 (10 um pitch, 1.6 um wide on M8 and M9). The macros' M4 supply pins
+are joined from M5. The bump array has a 50 um pitch and is centred on the
+die, with VDD and VSS alternating in a checkerboard. Each bump lands on a
+20 um square on M9, and the sign-off IR sources are the M9 strap points
+under those squares.
+
+Static drop is limited to 3% of 0.63 V at 1.25 times the worst workload,
+so the limit at the workload's own power is 2.4%, or 15.1 mV a rail. Both
+workloads run at the SS corner: the dense slices in ``func`` and
+random-data shift in ``shift``. The macros' power is the requirements'
+estimate alone (3 mW for each 256x128 and 2 mW for each 256x64 at full
+access, 0.1 mW each in shift), and sign-off reads copies of the fakeram
+Liberty without their power groups. Figures that rest on these estimates,
+or on the macros' typical-only timing view, are estimates.
+
+Timing budget
+-------------
+
+At 1.0 ns with 30 ps uncertainty, 5% derate on cells, nets and the
+unshared clock tree, and 100 to 140 ps of scan flop clock-to-output and
+setup at SS, a register-to-register stage has about 770 ps of logic and
+wire, and about 700 ps between two group trees that differ by the allowed
+skew. A macro read is planned at 320 ps at SS (its 218 ps typical figure
+times 1.45), so it goes straight into the wrapper's register. Every stream
+input except ``out_ready`` goes straight into a register (400 ps geometry,
+500 ps residual), ``out_ready`` is only the output register's load enable,
+and every stream output comes from a register (450 ps). The register port
+has 4 ns and the scan ports 2 ns.
+
 Reference model
 ---------------
 
