@@ -205,10 +205,12 @@ module color_store
   end
 
   // A missing neighbor repeats neighbor 0, so it adds nothing to the spread.
-  // Its weight is zero, so the weighted sum does not see it either.
+  // Its weight is zero, so the weighted sum does not see it either. With no
+  // neighbor at all, neighbor 0 is forced to zero, because its bank register
+  // may never have been written.
   always_ff @(posedge clk) begin
     if (cycle0_q) begin
-      neighbor_q[0] <= selected[0];
+      neighbor_q[0] <= (loop_count_q != 2'd0) ? selected[0] : 30'd0;
       neighbor_q[1] <= (loop_count_q >= 2'd2) ? selected[1] : selected[0];
       neighbor_q[2] <= (loop_count_q == 2'd3) ? selected[2] : selected[0];
     end

@@ -21,8 +21,9 @@ module nearest_three
   output logic [32:0]           out_rank
 );
 
-  // Order keys by distance, then rank. Set the top bit of a masked
-  // candidate so that it sorts after every real one.
+  // Order keys by distance, then rank. A masked candidate gets the all-ones
+  // key, so that it sorts after every real one and carries no unwritten
+  // memory data into the comparisons.
   localparam int KEY_BITS = 1 + DIST_BITS + INDEX_BITS;
   localparam int PAIRS = LANES * (LANES - 1) / 2;
 
@@ -55,7 +56,7 @@ module nearest_three
 
   // build group keys
   for (genvar lane = 0; lane < LANES; lane++) begin : g_key
-    assign key[lane] = {!in_valid[lane], in_distance[34 * lane +: 34], in_rank[11 * lane +: 11]};
+    assign key[lane] = in_valid[lane] ? {1'b0, in_distance[34 * lane +: 34], in_rank[11 * lane +: 11]} : '1;
   end
 
   // compare every pair
