@@ -19,6 +19,7 @@ include tb/bench.mk
 include tools/tools.mk
 include flow/flow.mk
 include tools/sim.mk
+include scripts/targets.mk
 
 # checks run on every landing
 ci:

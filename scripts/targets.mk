@@ -1,0 +1,134 @@
+# Sign-off inputs and the targets measured by the project's own scripts
+
+TARGETS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ifndef PNR_RUN
+include $(TARGETS_ROOT)/tools/tools.mk
+endif
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+TARGETS_DIR = $(TARGETS_ROOT)/build/targets
+TARGETS_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FINAL_DEF ?= build/flow/final.def
+PLACED_DEF ?= build/flow/results/asap7/attr_decoder/base/3_5_place_dp.def
+BUMP_DEF ?= $(FINAL_DEF)
+SIGNOFF_VARIANTS = dense shift
+SKEW_LIMIT_PS = 80
+SKEW_CORNERS = SS TT FF
+
+TARGET_LEFS = $(TARGETS_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(TARGETS_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(TARGETS_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(TARGETS_PLATFORM)/lef/fakeram_256x128.lef \
+  $(TARGETS_PLATFORM)/lef/fakeram_256x64.lef
+MACRO_LIBS = $(TARGETS_DIR)/lib/fakeram_256x128.lib $(TARGETS_DIR)/lib/fakeram_256x64.lib
+FINAL_SPEF = $(TARGETS_DIR)/$(notdir $(FINAL_DEF:.def=.spef))
+
+CHECK_CELLS = $(PYTHON) $(TARGETS_ROOT)/scripts/check_cells.py
+BUMP_SOURCES = $(PYTHON) $(TARGETS_ROOT)/scripts/bump_sources.py
+EXTRACT_RUN = PLATFORM_DIR=$(TARGETS_PLATFORM) $(PNR_RUN) $(TARGETS_ROOT)/scripts/extract_parasitics.tcl
+SKEW_RUN = PLATFORM_DIR=$(TARGETS_PLATFORM) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) $(PNR_RUN) $(TARGETS_ROOT)/scripts/clock_skew.tcl
+
+# The skew run prints many library notes, so only its figures are shown.
+SKEW_LINES = -e 'sinks' -e 'first ' -e 'FAIL' -e 'PASS' -e 'shifts with' -e 'outside the groups'
+
+.PHONY: signoff_inputs macro_libs bumps bumps_check bumps_update signoff_validate targets targets_test
+
+# Macro Liberty without power groups, read by sign-off
+KIT_MACRO_LIBS = $(TARGETS_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(TARGETS_PLATFORM)/lib/NLDM/fakeram_256x64.lib
+$(MACRO_LIBS) &: $(TARGETS_ROOT)/scripts/strip_macro_power.py $(KIT_MACRO_LIBS)
+	$(PYTHON) $(TARGETS_ROOT)/scripts/strip_macro_power.py $(KIT_MACRO_LIBS) --out $(TARGETS_DIR)/lib
+
+macro_libs: $(MACRO_LIBS)
+
+# IR sources from the layout, compared with the committed copy by sign-off
+bumps:
+	@mkdir -p $(TARGETS_DIR)
+	cd $(TARGETS_ROOT) && $(BUMP_SOURCES) $(BUMP_DEF) --out $(TARGETS_DIR)/bumps.toml
+
+bumps_check: bumps
+	@cmp -s $(TARGETS_DIR)/bumps.toml $(TARGETS_ROOT)/signoff/bumps.toml \
+	  || { echo "FAIL: signoff/bumps.toml differs from the sources of $(BUMP_DEF); run make bumps_update"; exit 1; }
+	@echo "PASS: signoff/bumps.toml matches $(BUMP_DEF)"
+
+bumps_update: bumps
+	cp $(TARGETS_DIR)/bumps.toml $(TARGETS_ROOT)/signoff/bumps.toml
+
+signoff_inputs: macro_libs bumps
+
+# Each power variant must read as a configuration
+signoff_validate:
+	@mkdir -p $(TARGETS_DIR)
+	@cd $(TARGETS_ROOT) && for variant in $(SIGNOFF_VARIANTS); do \
+	  echo "Validating the $$variant variant"; \
+	  sed "s/^variant = .*/variant = \"$$variant\"/" signoff/attr_decoder.toml > $(TARGETS_DIR)/attr_decoder-$$variant.toml; \
+	  grep -q "^variant = \"$$variant\"" $(TARGETS_DIR)/attr_decoder-$$variant.toml \
+	    || { echo "FAIL: no variant entry in signoff/attr_decoder.toml"; exit 1; }; \
+	  signoff validate $(TARGETS_DIR)/attr_decoder-$$variant.toml || exit 1; \
+	done
+
+# Parasitics of the final layout
+$(FINAL_SPEF): $(FINAL_DEF)
+	@mkdir -p $(TARGETS_DIR)
+	@echo "Extracting $(FINAL_DEF)"
+	@cd $(TARGETS_ROOT) && EXTRACT_DEF=$(FINAL_DEF) EXTRACT_SPEF=$@.new $(EXTRACT_RUN) > $(TARGETS_DIR)/extract.log 2>&1 \
+	  || { grep -e FAIL -e ERROR $(TARGETS_DIR)/extract.log; tail -5 $(TARGETS_DIR)/extract.log; exit 1; }
+	@mv $@.new $@
+
+# Skew, hold buffers, SLVT share and utilization of the final layout
+targets: $(FINAL_SPEF)
+	@cd $(TARGETS_ROOT) && status=0; \
+	for mode in func shift; do \
+	  for corner in $(SKEW_CORNERS); do \
+	    echo "Clock skew in $$mode mode at $$corner"; \
+	    SKEW_DEF=$(FINAL_DEF) SKEW_MODE=$$mode SKEW_CORNER=$$corner SKEW_PARASITICS=$(FINAL_SPEF) \
+	      SKEW_REPORT=$(TARGETS_DIR)/skew_$${mode}_$$corner.txt \
+	      $(SKEW_RUN) > $(TARGETS_DIR)/skew_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep $(SKEW_LINES) $(TARGETS_DIR)/skew_$${mode}_$$corner.log \
+	      || { echo "FAIL: no result in $(TARGETS_DIR)/skew_$${mode}_$$corner.log"; status=1; }; \
+	  done; \
+	done; \
+	$(CHECK_CELLS) $(FINAL_DEF) --lef $(TARGET_LEFS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "Targets: FAIL"; exit 1; fi; \
+	echo "Targets: PASS"
+
+# Each check must fail on its bad input
+BAD_TARGETS_DIR = $(TARGETS_DIR)/bad_inputs
+targets_test: $(FINAL_SPEF)
+	@mkdir -p $(BAD_TARGETS_DIR)
+	@cd $(TARGETS_ROOT) && \
+	expect_fail() { \
+	  name=$$1; shift; \
+	  echo "Expecting $$name to fail"; \
+	  if "$$@" > $(BAD_TARGETS_DIR)/$$name.log 2>&1; then echo "FAIL: $$name passed"; exit 1; fi; \
+	}; \
+	expect_line() { \
+	  grep -q -e "$$2" $(BAD_TARGETS_DIR)/$$1.log || { echo "FAIL: $$1 does not report '$$2'"; exit 1; }; \
+	  grep -e "$$2" $(BAD_TARGETS_DIR)/$$1.log | head -1; \
+	}; \
+	expect_fail unbalanced_lib $(PYTHON) scripts/strip_macro_power.py tests/cases/macro_unbalanced.lib \
+	  --out $(BAD_TARGETS_DIR)/lib; \
+	expect_line unbalanced_lib "FAIL  macro_unbalanced.lib: group at line 1 never closes"; \
+	expect_fail bumps_no_vdd $(BUMP_SOURCES) tests/cases/bumps_no_vdd.def --out $(BAD_TARGETS_DIR)/bumps.toml; \
+	expect_line bumps_no_vdd "FAIL  VDD has no source"; \
+	expect_fail cells_bad $(CHECK_CELLS) tests/cases/cells_bad.def --lef $(TARGET_LEFS); \
+	expect_line cells_bad "FAIL  hold buffers 2,"; \
+	expect_line cells_bad "FAIL  SLVT cells 4,"; \
+	expect_line cells_bad "FAIL  utilization 0.06%"; \
+	echo "Expecting cells_good to pass"; \
+	$(CHECK_CELLS) tests/cases/cells_good.def --lef $(TARGET_LEFS) > $(BAD_TARGETS_DIR)/cells_good.log 2>&1 \
+	  || { cat $(BAD_TARGETS_DIR)/cells_good.log; echo "FAIL: cells_good failed"; exit 1; }; \
+	expect_fail extract_unrouted env EXTRACT_DEF=$(PLACED_DEF) EXTRACT_SPEF=$(BAD_TARGETS_DIR)/placed.spef \
+	  $(EXTRACT_RUN); \
+	expect_line extract_unrouted "signal nets are not routed"; \
+	expect_fail skew_no_tree env SKEW_DEF=$(PLACED_DEF) SKEW_MODE=func SKEW_CORNER=SS SKEW_PARASITICS=placement \
+	  SKEW_REPORT=$(BAD_TARGETS_DIR)/skew_no_tree.txt $(SKEW_RUN); \
+	expect_line skew_no_tree "FAIL  core skew"; \
+	sed '0,/^\( *- clkbuf_leaf_[^ ]* \)BUFx[0-9a-z]*_ASAP7_75t_[A-Z]* /s//\1HB4xp67_ASAP7_75t_R /' \
+	  $(FINAL_DEF) > $(BAD_TARGETS_DIR)/slow_leaf.def; \
+	touch -r $(FINAL_DEF) $(BAD_TARGETS_DIR)/slow_leaf.def; \
+	if cmp -s $(FINAL_DEF) $(BAD_TARGETS_DIR)/slow_leaf.def; then echo "FAIL: no leaf clock buffer to slow down"; exit 1; fi; \
+	expect_fail skew_slow_leaf env SKEW_DEF=$(BAD_TARGETS_DIR)/slow_leaf.def SKEW_MODE=func SKEW_CORNER=SS \
+	  SKEW_PARASITICS=$(FINAL_SPEF) SKEW_REPORT=$(BAD_TARGETS_DIR)/skew_slow_leaf.txt $(SKEW_RUN); \
+	expect_line skew_slow_leaf "FAIL  core skew"; \
+	echo "Bad inputs: 6 failed as expected, and the good cell case passed"
