@@ -4,7 +4,7 @@ PYTHON ?= python3
 BUILD ?= build
 SIGNOFF_CONFIG := signoff/attr_decoder.toml
 
-.PHONY: all cases model-test bench ci signoff early clean
+.PHONY: all cases model-test bench ci signoff signoff_run own_checks clean
 
 all: bench
 
@@ -20,10 +20,21 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/sim.mk
 include scripts/targets.mk
+include scripts/scan.mk
 
 # checks run on every landing
 ci:
 	./scripts/ci.sh
+
+# Whole sign-off from a clean checkout: layout, both power variants, own scripts
+SIGNOFF_THREADS ?= 8
+
+signoff: layout signoff_inputs
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) -D variant=shift --out $(BUILD)/signoff/attr_decoder-shift-ir --only power,ir
+	$(MAKE) --no-print-directory own_checks
+
+own_checks: targets targets_test scan_check_routed scan_sim_routed bench-4state
 
 clean:
 	rm -rf $(BUILD)/*
