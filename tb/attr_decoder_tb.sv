@@ -1408,14 +1408,28 @@ module attr_decoder_tb;
   // Enter test mode with a register request raised, shift, capture and
   // shift again with random scan data, then leave through both resets. The
   // streams restart with the given case during the resets.
-  task automatic test_session(input int shift_cycles, input int restart_slot, output int restart_entry);
+  //
+  // With expect_shift_edges set, test mode starts while the predictor runs at
+  // full rate, in a cycle with no color word waiting. The RTL has no chains,
+  // so group 0's shift edges clock the core's own logic and the next color
+  // enters the empty output register, while a netlist shifts chain data
+  // through that register. Either way out_data must change in the first shift.
+  task automatic test_session(input int shift_cycles, input bit expect_shift_edges, input int restart_slot,
+                              output int restart_entry);
+    logic [63:0] shift_start_data;
+    int          shift_changes;
+
     note($sformatf("test mode: shift %0d, capture 4 and shift 20 test_clk cycles", shift_cycles));
     core_judging = 1'b0;
     cfg_judging = 1'b0;
     irq_expected = -1;
-    @(negedge test_clk);
+    do
+      @(negedge test_clk);
+    while (expect_shift_edges && out_valid !== 1'b0);
     test_mode = 1'b1;
     scan_en = 1'b1;
+    shift_start_data = out_data;
+    shift_changes = 0;
     @(negedge test_clk);
     test_checking = 1'b1;
     cfg_req = 1'b1;
@@ -1425,9 +1439,20 @@ module attr_decoder_tb;
     // shift, capture, shift
     for (int step = 0; step < shift_cycles + 24; step++) begin
       @(negedge test_clk);
+      if (step < shift_cycles && out_data !== shift_start_data)
+        shift_changes = shift_changes + 1;
       scan_en = step < shift_cycles || step >= shift_cycles + 4;
       misc_random = shuffle(misc_random);
       scan_in = misc_random[15:0];
+    end
+
+    // registers behind out_data clocked in shift
+    if (expect_shift_edges) begin
+      note($sformatf("out_data differed from its value on entering test mode in %0d of %0d shift cycles",
+                     shift_changes, shift_cycles));
+      if (shift_changes == 0)
+        fail($sformatf("out_data held 0x%016h through %0d shift cycles entered with the predictor busy",
+                       shift_start_data, shift_cycles));
     end
 
     // functional mode through both resets
@@ -1486,7 +1511,7 @@ module attr_decoder_tb;
     write_parameters(entry);
     start_entry(entry);
     wait_outputs_high(5'b11010, "ingest");
-    test_session(50, 0, entry);
+    test_session(50, 1'b0, 0, entry);
 
     // a finished slice and one stopped in prediction by the color stream
     reg_write(ADDR_IRQ_ENABLE, 32'h1);
@@ -1497,8 +1522,17 @@ module attr_decoder_tb;
     write_parameters(entry);
     start_entry(entry);
     wait_outputs_high(5'b00110, "prediction");
-    test_session(300, 0, entry);
-    if (test_edges < 700)
+    test_session(300, 1'b0, 0, entry);
+
+    // a slice caught in prediction at full rate
+    run_sequence(entry, entry);
+    entry = add_entry(0);
+    write_parameters(entry);
+    start_entry(entry);
+    while (!(out_entry == entry && out_rank >= 100))
+      @(negedge clk);
+    test_session(50, 1'b1, 0, entry);
+    if (test_edges < 900)
       fail($sformatf("only %0d edges checked in test mode", test_edges));
 
     // functional mode
