@@ -8,6 +8,11 @@ source constraints/test_clock.sdc
 # that placement and repair see the shift and capture paths as well.
 set_clock_groups -logically_exclusive -group {clk cfg_clk} -group {test_clk}
 
+# With test_mode free, the timer takes each root mux for a clock gate and checks its select
+# against the test clock. test_mode is a static mode pin that never changes while a clock runs,
+# so that check is turned off. The mode constraints hold test_mode by case analysis instead.
+set_disable_inferred_clock_gating [get_cells {u_clock_ctrl.u_core_mux.u_mux u_clock_ctrl.u_cfg_mux.u_mux}]
+
 source constraints/environment.sdc
 source constraints/stream_ports.sdc
 source constraints/register_port.sdc

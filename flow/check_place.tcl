@@ -36,12 +36,11 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   rename ::original_$command ::$command
 }
 
-# Constraint completeness. Unclocked registers are left out: in functional mode
-# test_clk is held low, which stops the two shift phase counter flops on purpose.
-# The implementation constraints let the functional and test clocks both reach
-# every register through the muxes, so there the multiple clock check is left out too.
+# Constraint completeness. The implementation constraints let the functional and
+# test clocks both reach every register through the muxes, so there the multiple
+# clock check is left out.
 set setup_report $::env(REPORTS_DIR)/[file rootname [file tail $::env(CHECK_SDC)]]_check_setup.txt
-set setup_checks {-no_input_delay -no_output_delay -unconstrained_endpoints -loops -generated_clocks}
+set setup_checks {-no_clock -no_input_delay -no_output_delay -unconstrained_endpoints -loops -generated_clocks}
 if {[file tail $::env(CHECK_SDC)] ne "flow.sdc"} {
   lappend setup_checks -multiple_clock
 }

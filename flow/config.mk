@@ -32,3 +32,23 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/detail_place_post.tcl
+
+# Corners: slow for setup, fast for hold, the macros' typical view in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock tree, with the constraints read again before repair. Repair keeps 5 ps of
+# setup and 10 ps of hold in hand for the routes to come and sign-off's extraction.
+export CONSTRAINTS_SDC = $(PROJECT_ROOT)/constraints/flow.sdc
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+
+# Routing: signals on M2 to M7, clocks from M4, M8 and M9 for the grid alone
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Final report. M8 and M9 get resistance for the grid analysis, as at the placement checks.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_report_pre.tcl

@@ -74,3 +74,17 @@ puts $report "core area             $::env(CORE_AREA)"
 puts $report "die area              $::env(DIE_AREA)"
 close $report
 puts "Outline from the scan netlist: core [format %.3f $width] x [format %.3f $height] um"
+
+# Keep the clock root cells
+# The group gates of groups 1 to 3 drive nothing until the registers are spread
+# over the groups after global placement, so dead logic removal would take them.
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clock_ctrl\..*(u_icg|u_mux|u_select_inv)$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# Apply the router's own settings
+if {[info exists ::env(ROUTER_SETTINGS_TCL)]} {
+  source $::env(ROUTER_SETTINGS_TCL)
+}

@@ -1,4 +1,4 @@
-# Flow from synthesis through placement
+# Flow from synthesis to the hand-off views
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(PROJECT_ROOT)/tools/tools.mk
@@ -65,7 +65,8 @@ ORFS = $(MAKE) --no-print-directory -C $(PROJECT_ROOT) -f $(FLOW_HOME)/Makefile 
   SYNTH_NETLIST=$(SYNTH_NETLIST) \
   OPENROAD_EXE=$(PNR_EXE) \
   NUM_CORES=$(FLOW_THREADS) \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  $(PNR_FLOW_SETTINGS)
 
 # A stamp holds the hashes of a stage's inputs and settings, and is rewritten
 # only when they change, so a stage reruns on new content, never on a new date.
@@ -76,7 +77,7 @@ define content_stamp
 endef
 
 FLOOR_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,config.mk floorplan.tcl pins.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl)
-PLACE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,global_place_post.tcl detail_place_post.tcl)
+PLACE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,global_place_post.tcl scan_groups.tcl detail_place_post.tcl)
 
 .PHONY: synth unit_counts floorplan global_place place flow_check flow_check_test place_report FORCE
 
@@ -106,7 +107,7 @@ unit_counts: $(SYNTH_DIR)/units/cell_usage.txt
 
 # Floorplan: outline, pins, scan swap, macros, taps, power grid
 $(STAMP_DIR)/floorplan.hash: $(SYNTH_NETLIST) FORCE
-	$(call content_stamp,$@,$(SYNTH_NETLIST) $(FLOW_SDC_FILES) $(FLOOR_SCRIPTS) $(PROJECT_ROOT)/tools/tools.mk,$(FLOW_DONT_USE) $(FLOW_THREADS))
+	$(call content_stamp,$@,$(SYNTH_NETLIST) $(FLOW_SDC_FILES) $(FLOOR_SCRIPTS) $(PROJECT_ROOT)/tools/tools.mk $(PNR_SETTINGS_TCL),$(FLOW_DONT_USE) $(FLOW_THREADS))
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(STAMP_DIR)/floorplan.hash
 	$(ORFS) do-yosys do-1_synth do-floorplan
@@ -158,10 +159,10 @@ place_report: $(FLOW_RESULTS)/3_place.odb
 	  CHECK_SDC=$(PROJECT_ROOT)/constraints/func.sdc CHECK_DB=3_place.odb
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=3_picture \
-	  PICTURE_DEF=$(FLOW_RESULTS)/3_5_place_dp.def PICTURE=$(FLOW_REPORTS)/3_place.png
+	  PICTURE_DEF=$(FLOW_RESULTS)/3_5_place_dp.def PICTURE=$(FLOW_REPORTS)/3_place.png PICTURE_WIDTH=1200
 
 # The checks must fail on a rotated macro, two swapped north pins, a constraint
-# that names no port and missing port budgets
+# that names no port, missing port budgets and a stopped register port clock
 BAD_DIR = $(FLOW_DIR)/bad_inputs
 flow_check_test: $(FLOW_RESULTS)/3_3_place_gp.odb
 	@mkdir -p $(BAD_DIR)
@@ -177,7 +178,7 @@ flow_check_test: $(FLOW_RESULTS)/3_3_place_gp.odb
 	  fi; \
 	  grep FAIL $(BAD_DIR)/$$case.log; \
 	done
-	@for case in unmatched_port missing_port_delays; do \
+	@for case in unmatched_port missing_port_delays stopped_port_clock; do \
 	  echo "Expecting the placement check to fail on tests/cases/$$case.sdc"; \
 	  if $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_check_$$case \
 	      CHECK_SDC=$(PROJECT_ROOT)/tests/cases/$$case.sdc CHECK_DB=3_3_place_gp.odb CHECK_LEGAL=0 \
@@ -186,4 +187,92 @@ flow_check_test: $(FLOW_RESULTS)/3_3_place_gp.odb
 	  fi; \
 	  grep "FAIL" $(BAD_DIR)/$$case.log; \
 	done
-	@echo "Bad inputs: 4 failed as expected"
+	@echo "Bad inputs: 5 failed as expected"
+
+# Clock tree, with setup and hold repair on the built tree
+CTS_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,config.mk cts_pre.tcl cts_post.tcl)
+
+$(STAMP_DIR)/cts.hash: $(FLOW_RESULTS)/3_place.odb FORCE
+	$(call content_stamp,$@,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC_FILES) $(CTS_SCRIPTS) $(PROJECT_ROOT)/tools/tools.mk,$(FLOW_THREADS))
+
+$(FLOW_RESULTS)/4_cts.odb: $(STAMP_DIR)/cts.hash
+	$(ORFS) do-cts
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+# Global route, with repair on routed estimates
+$(STAMP_DIR)/global_route.hash: $(FLOW_RESULTS)/4_cts.odb FORCE
+	$(call content_stamp,$@,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(PROJECT_ROOT)/flow/config.mk,$(FLOW_THREADS))
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(STAMP_DIR)/global_route.hash
+	$(ORFS) do-5_1_grt
+
+global_route: $(FLOW_RESULTS)/5_1_grt.odb
+
+# Detailed route and filler cells
+$(STAMP_DIR)/route.hash: $(FLOW_RESULTS)/5_1_grt.odb FORCE
+	$(call content_stamp,$@,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc,$(FLOW_THREADS))
+
+$(FLOW_RESULTS)/5_route.odb: $(STAMP_DIR)/route.hash
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+# Final database, DEF, netlist and GDS by the KLayout merge
+$(STAMP_DIR)/final.hash: $(FLOW_RESULTS)/5_route.odb FORCE
+	$(call content_stamp,$@,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(PROJECT_ROOT)/flow/final_report_pre.tcl,$(FLOW_THREADS))
+
+$(FLOW_RESULTS)/6_final.gds: $(STAMP_DIR)/final.hash
+	$(ORFS) do-finish do-gds
+
+final: $(FLOW_RESULTS)/6_final.gds
+
+# ECO on the routed database, as a variant of its own
+ECO_RESULTS = $(FLOW_DIR)/results/asap7/$(FLOW_DESIGN)/eco
+ECO_LOGS = $(FLOW_DIR)/logs/asap7/$(FLOW_DESIGN)/eco
+
+$(STAMP_DIR)/eco.hash: $(FLOW_RESULTS)/6_final.gds FORCE
+	$(call content_stamp,$@,$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_SDC_FILES) $(PROJECT_ROOT)/flow/eco.tcl,$(FLOW_THREADS))
+
+$(ECO_RESULTS)/6_final.gds: $(STAMP_DIR)/eco.hash
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SOURCE=$(FLOW_RESULTS)/6_final.odb
+	@grep -q "^ECO done" $(ECO_LOGS)/6_eco.log || { echo "ECO failed, see $(ECO_LOGS)/6_eco.log"; exit 1; }
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+# Layout for sign-off, and its picture
+$(FLOW_DIR)/final.gds: $(ECO_RESULTS)/6_final.gds
+	cp $(ECO_RESULTS)/6_final.def $(FLOW_DIR)/final.def
+	cp $(ECO_RESULTS)/6_final.gds $(FLOW_DIR)/final.gds
+	QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=eco run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=6_picture PICTURE_ROUTED=1 PICTURE_WIDTH=640 \
+	  PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE=$(FLOW_DIR)/final.png
+
+layout: $(FLOW_DIR)/final.gds
+
+# Hand-off views, one session a corner. The timing views read the constraints
+# without the board's driving cell, which would count into every arc.
+VIEWS_DIR = $(PROJECT_ROOT)/build/views
+VIEW_CORNERS = slow fast
+
+$(VIEWS_DIR)/model.sdc: $(FLOW_SDC_FILES)
+	@mkdir -p $(VIEWS_DIR)
+	sed '/set_driving_cell/d' $(PROJECT_ROOT)/constraints/environment.sdc > $(VIEWS_DIR)/model_environment.sdc
+	sed 's|constraints/environment.sdc|$(VIEWS_DIR)/model_environment.sdc|' $(PROJECT_ROOT)/constraints/flow.sdc > $@
+
+$(VIEWS_DIR)/$(FLOW_DESIGN).gds: $(FLOW_DIR)/final.gds $(VIEWS_DIR)/model.sdc $(PROJECT_ROOT)/flow/views.tcl
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "Writing the $$corner views"; \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) > /dev/null \
+	    || { tail -20 $(ECO_LOGS)/7_views_$$corner.log; exit 1; }; \
+	done
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS_DIR)/$(FLOW_DESIGN).v
+	cp $(FLOW_DIR)/final.gds $@
+	@ls -l $(VIEWS_DIR)
+
+views: $(VIEWS_DIR)/$(FLOW_DESIGN).gds
+
+.PHONY: cts global_route route final eco layout views

@@ -1,2 +1,4 @@
+source [file join [file dirname [info script]] scan_groups.tcl]
+
 # Global placement database as DEF
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def

@@ -9,6 +9,10 @@ set north_keepout 10.0
 set least_lane_channel 15.0
 set most_lane_channel 24.0
 
+# P1 and P2 stand two sites apart, since their M4 supply pins run to the back
+# edge and need the end-of-line spacing (0.04 um) to the other bank.
+set back_gap 0.108
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -76,7 +80,7 @@ set pin_channel [sites $pin_channel]
 
 # Size the lane channels from what the color columns leave
 set color_span [expr {2 * ($narrow_width + $pin_channel)}]
-set south_fixed [expr {6 * $wide_width + 2 * $pin_channel}]
+set south_fixed [expr {6 * $wide_width + 2 * $pin_channel + $back_gap}]
 set lane_channel [expr {($core_urx - $core_llx - $south_fixed - $color_span) / 2}]
 if {$lane_channel < $least_lane_channel} {
   utl::error FLW 905 [format "Core too narrow: lane channels of %.1f um, at least %.1f needed." $lane_channel $least_lane_channel]
@@ -94,7 +98,7 @@ set x [expr {$x + $narrow_width + $pin_channel}]
 place_bank [dict get $banks pos0] $x $y MY
 set x [expr {$x + $wide_width + $lane_channel}]
 place_bank [dict get $banks pos1] $x $y R0
-set x [expr {$x + $wide_width}]
+set x [expr {$x + $wide_width + $back_gap}]
 place_bank [dict get $banks pos2] $x $y MY
 set x [expr {$x + $wide_width + $lane_channel}]
 place_bank [dict get $banks pos3] $x $y R0

@@ -7,9 +7,15 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros only, the wiring and grid hidden
+# Hide the wiring, or on a routed layout only the power grid
 set hidden {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} {
-  lappend hidden -display_option [list Layers/$layer false]
+if {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)} {
+  foreach kind {Power Ground} {
+    lappend hidden -display_option [list Nets/$kind false]
+  }
+} else {
+  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} {
+    lappend hidden -display_option [list Layers/$layer false]
+  }
 }
-save_image -width 1200 {*}$hidden $::env(PICTURE)
+save_image -width $::env(PICTURE_WIDTH) {*}$hidden $::env(PICTURE)
