@@ -323,10 +323,12 @@ Floorplan
 ---------
 
 The outline holds the standard cells with scan flops, the taps and the
-eleven macros at 53% utilization, long edge north. The first synthesis
-gave 6,625 um2 of cells with scan flops, 11,236 um2 of macros and about
-194 um2 of taps, so the core is 208.98 x 163.62 um (34,193 um2, aspect
-1.28) inside a 2.16 um margin, and the die 213.30 x 167.94 um.
+eleven macros at 53% utilization, long edge north. At RTL freeze the
+netlist had 6,668 um2 of cells with scan flops, beside 11,236 um2 of
+macros and about 194 um2 of taps, so the core is frozen at
+209.52 x 163.62 um (34,282 um2, aspect 1.28) inside a 2.16 um margin, and
+the die at 213.84 x 167.94 um (35,912 um2). The floorplan script stops if
+a later netlist would need a core more than 1% larger.
 
 All macro pins are on the west edge (M4). The south row holds, west to
 east, the level order bank, the two node banks stacked, and the position

@@ -4,7 +4,8 @@
 # macros at 53% utilization, long edge north at an aspect of 1.28. The plan's
 # first estimate was 8,000 um2 of cells and 11,236 um2 of macros, which gives
 # about 36,300 um2 of core, for example 216 x 168 um. The first synthesis of the
-# whole RTL gave 6,600 um2 of cells with scan flops, so about 209 x 163 um.
+# whole RTL gave 6,600 um2 of cells with scan flops, so about 209 x 163 um, and
+# the netlist at RTL freeze 6,668 um2, which fixed the core at 209.52 x 163.62 um.
 set target_utilization 0.53
 set aspect 1.28
 set core_margin 2.16
@@ -50,8 +51,18 @@ for {set round 0} {$round < 4} {incr round} {
 
 # Snap to the site and row grid
 set site_width 0.054
-set width [expr {ceil(sqrt($core_area * $aspect) / $site_width / 10) * 10 * $site_width}]
-set height [expr {ceil(sqrt($core_area / $aspect) / $row_height / 2) * 2 * $row_height}]
+set sized_width [expr {ceil(sqrt($core_area * $aspect) / $site_width / 10) * 10 * $site_width}]
+set sized_height [expr {ceil(sqrt($core_area / $aspect) / $row_height / 2) * 2 * $row_height}]
+
+# Use the outline frozen with the RTL
+# The frozen netlist sized the core at 209.52 x 163.62 um. A later netlist that
+# would size it more than 1% larger stops the floorplan, because the outline is
+# fixed for chip integration.
+set width 209.520
+set height 163.620
+if {$sized_width * $sized_height > 1.01 * $width * $height} {
+  utl::error FLW 913 "The netlist needs a [format %.2f $sized_width] x [format %.2f $sized_height] um core, over the frozen $width x $height um."
+}
 set core_llx $core_margin
 set core_lly $core_margin
 set core_urx [expr {$core_margin + $width}]
@@ -68,6 +79,7 @@ puts $report [format "cell area, scan       %10.1f um2" $cell_area]
 puts $report [format "macro area            %10.1f um2" $macro_area]
 puts $report [format "tap area, estimate    %10.1f um2" [expr {$taps * $tap_size}]]
 puts $report [format "target utilization    %10.2f" $target_utilization]
+puts $report [format "core sized at 53%%     %8.3f x %.3f um" $sized_width $sized_height]
 puts $report [format "core                  %8.3f x %.3f um, %.1f um2" $width $height [expr {$width * $height}]]
 puts $report [format "aspect                %10.3f" [expr {$width / $height}]]
 puts $report "core area             $::env(CORE_AREA)"

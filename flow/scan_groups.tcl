@@ -41,8 +41,14 @@ for {set group 0} {$group < $group_count} {incr group} {
     utl::error FLW 931 "Group clock gate $group not found."
   }
   set net [[$gate findITerm GCLK] getNet]
-  if {$group > 0 && [llength [$net getITerms]] != 1} {
-    utl::error FLW 932 "Group clock $group already has loads, so the groups were assigned before."
+  set register_loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] ne "BLOCK"} {
+      incr register_loads
+    }
+  }
+  if {$group > 0 && $register_loads} {
+    utl::error FLW 932 "Group clock $group already has register loads, so the groups were assigned before."
   }
   lappend group_nets $net
 }
@@ -185,7 +191,11 @@ for {set group 0} {$group < $group_count} {incr group} {
   puts [format "  group %d: %-10s %5d flops, %3d clock gates" $group [lindex $region_names $region] [llength $flops] $gates]
 }
 
-# Put each macro's clock pin on the group of its location
+# Leave the macro clock pins where the RTL puts them
+# The RTL clocks each memory from the group of the quadrant that the floorplan
+# gives it, so the netlist's memory clocks stay as synthesized and equivalence
+# holds at the macro pins. A group 0 macro that lies in another quadrant is
+# only reported.
 set macro_counts {0 0 0 0}
 foreach iterm $macro_pins {
   lassign [scan_center [$iterm getInst]] x y
@@ -193,12 +203,11 @@ foreach iterm $macro_pins {
   set region [expr {2 * $side + ($y < [lindex $y_cuts $side] ? 0 : 1)}]
   set group [lsearch -exact $group_regions $region]
   if {$group > 0} {
-    $iterm disconnect
-    $iterm connect [lindex $group_nets $group]
+    puts "  macro [[$iterm getInst] getName] on group 0 lies in group $group's quadrant"
   }
   lset macro_counts $group [expr {[lindex $macro_counts $group] + 1}]
 }
-puts "  macro clock pins by group: $macro_counts"
+puts "  group 0 macro clock pins by quadrant: $macro_counts"
 
 # Check the group balance
 set mean [expr {double($total) / $group_count}]

@@ -67,7 +67,7 @@ module attr_decoder
   logic unused_groups;
 
   assign core_clk = group_clk[0];
-  assign unused_groups = ^group_clk[3:1];
+  assign unused_groups = group_clk[1];
 
   // register port
   logic        port_ack;
@@ -443,9 +443,14 @@ module attr_decoder
   assign slice_done = out_valid & out_ready & out_word[45];
 
   // memories
+  // Each memory is clocked from the group clock of the quadrant in which the
+  // floorplan places it, so that its clock pin keeps the same gate from
+  // synthesis to layout. P3 and the lower color banks are south-east (group 2),
+  // the upper color banks north-east (group 3), and the rest south-west.
   for (genvar b = 0; b < 4; b++) begin : u_pos_bank
     sram_256x128 u_sram (
       .clk     (core_clk),
+      .ram_clk (group_clk[b == 3 ? 2 : 0]),
       .scan_en (scan_en),
       .ce      (pos_ce[b]),
       .we      (pos_we[b]),
@@ -457,6 +462,7 @@ module attr_decoder
 
   sram_256x128 u_order_bank (
     .clk     (core_clk),
+    .ram_clk (group_clk[0]),
     .scan_en (scan_en),
     .ce      (order_ce),
     .we      (order_we),
@@ -468,6 +474,7 @@ module attr_decoder
   for (genvar b = 0; b < 4; b++) begin : u_color_bank
     sram_256x64 u_sram (
       .clk     (core_clk),
+      .ram_clk (group_clk[b < 2 ? 3 : 2]),
       .scan_en (scan_en),
       .ce      (color_ce[b]),
       .we      (color_we[b]),
@@ -480,6 +487,7 @@ module attr_decoder
   for (genvar b = 0; b < 2; b++) begin : u_node_bank
     sram_256x64 u_sram (
       .clk     (core_clk),
+      .ram_clk (group_clk[0]),
       .scan_en (scan_en),
       .ce      (node_ce[b]),
       .we      (node_we[b]),

@@ -104,8 +104,8 @@ module predictor
   logic [SUM_BITS-1:0] sum_next [3];
   logic [SUM_BITS-1:0] carry_next [3];
   logic [9:0]          spread_next [3];
-  logic [SUM_BITS-1:LOW_BITS] sum_q [3];
-  logic [SUM_BITS-1:LOW_BITS] carry_q [3];
+  logic [SUM_BITS-LOW_BITS-1:0] sum_q [3];
+  logic [SUM_BITS-LOW_BITS-1:0] carry_q [3];
   logic [9:0]          spread_q [3];
   logic [29:0]         prediction_next;
   logic [29:0]         prediction_q;

@@ -2,6 +2,7 @@
 
 module sram_256x128 (
   input  logic         clk,
+  input  logic         ram_clk,
   input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
@@ -23,7 +24,7 @@ module sram_256x128 (
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ram_ce)
   );
 
