@@ -1,0 +1,31 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Setup
+slack is at SS in ``func`` with 5% derates and the clock uncertainty, and
+hold at the corner named in the record. Areas are standard-cell area
+without the macros (11,236 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 01
+     - be6bf84
+     - Detailed placement
+     - -2.6
+     - -2.6
+     - +21.9 (SS, ideal clocks)
+     - 0.099 (placement)
+     - not routed
+     - 7,004
+     - ``run01_placement.rst``
