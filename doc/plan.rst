@@ -313,7 +313,12 @@ kit's scan flops after the floorplan. After global placement, registers
 are assigned to the four groups by location with balanced counts, each
 functional clock gate going wholly to one group with its registers, and
 their clock pins move to the group clocks. Group 0 is the region that
-holds the register port, whose registers shift with it. Each group is
+holds the register port, whose registers shift with it. The memories are
+not moved. The RTL clocks each of them from the group gate of the quadrant
+that the floorplan gives it (the south-east position bank and the lower
+color banks from group 2, the upper color banks from group 3, the rest
+from group 0), so a memory's clock pin keeps one gate from synthesis to
+layout. Their read-data registers are grouped like any other register. Each group is
 stitched into four chains by location, chain ``c`` of group ``g`` on
 ``scan_in[4g+c]`` and ``scan_out[4g+c]``, all sixteen within 5% of each
 other in length. No chain ends on a synchronizer's first stage. The scan
