@@ -88,6 +88,17 @@ scheme = "qualified"
 from = ["u_reg_file.read_data_q"]
 reason = "held steady while the acknowledge level is high and never reset; the port captures it only once its acknowledge synchronizer shows the acknowledge"
 
+[[crossing]]
+scheme = "other"
+from = ["u_reg_port.*"]
+to = ["scan_out*"]
+reason = "scan outputs carry chain data only in shift; in functional mode a chain may end on a register-port flop, whose value at scan_out means nothing"
+
+# registers that synthesis re-encodes
+[[retimed]]
+registers = ["u_predictor.sum_q*", "u_predictor.carry_q*"]
+reason = "synthesis re-encodes the loop's carry-save pairs, whose sum alone is used; the equivalence run (make equiv) proves the placed netlist equal to the RTL"
+
 # scan ports in functional mode
 # They carry no data there, but stay timed on clk with the stream budgets,
 # which are tighter than the 2 ns that the scan ports have in test modes.
