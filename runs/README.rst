@@ -29,3 +29,23 @@ without the macros (11,236 um2).
      - not routed
      - 7,004
      - ``run01_placement.rst``
+   * - 02
+     - 0e46735
+     - Routed, ECO, sign-off
+     - +40.3
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 7,434
+     - ``run02_first_signoff.rst``
+   * - 03
+     - 45177d9
+     - Routed, ECO, sign-off
+     - +21.4
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 7,469
+     - ``run03_signoff.rst``
