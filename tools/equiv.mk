@@ -16,18 +16,24 @@ EQUIV_FAULT_DIR = $(EQUIV_DIR)/fault
 EQUIV_DB = $(FLOW_RESULTS)/3_3_place_gp.odb
 EQUIV_CLOCKS = clk cfg_clk test_clk
 EQUIV_SCAN_OUTPUTS = scan_out
-EQUIV_LIBS = $(SYNTH_LIB_FILES) $(PROJECT_ROOT)/tools/equiv_clock_root.lib
+EQUIV_LIBS = $(SYNTH_LIB_FILES) $(PROJECT_ROOT)/tools/equiv_clock_gate.lib
 
-# The AND-OR root muxes put logic on every clock, which the checker cannot
-# follow to a clock input even with test_mode held. They become the same box
-# in both designs, so their pins are compared and their outputs are clocks.
-EQUIV_MUX_CELL = AO22x2_ASAP7_75t_R
-EQUIV_MUXES = u_clock_ctrl.u_core_mux.u_mux u_clock_ctrl.u_cfg_mux.u_mux
-EQUIV_BOX_RUN = $(PYTHON) $(PROJECT_ROOT)/tools/equiv_boxes.py --cell $(EQUIV_MUX_CELL) \
-  --box CLOCK_ROOT_MUX $(addprefix --instance ,$(EQUIV_MUXES))
+# The clock control gates sit behind the AND-OR root muxes and have constant
+# enables with scan_en low, so the checker cannot take them for clock gates.
+# They become the same box in both designs: their pins are compared and their
+# outputs are clocks. With scan_en low every group gate is open, so groups 1
+# to 3 take the clock of group 0 in both designs, or the checker would see four
+# clocks where the layout moved registers and memories between groups.
+EQUIV_GATE_CELL = ICGx2_ASAP7_75t_R
+EQUIV_GROUP_GATES = $(foreach group,0 1 2 3,u_clock_ctrl.u_group_gate[$(group)].u_gate.u_icg)
+EQUIV_GATES = $(EQUIV_GROUP_GATES) u_clock_ctrl.u_cfg_gate.u_icg
+EQUIV_BOX_RUN = $(PYTHON) $(PROJECT_ROOT)/tools/equiv_boxes.py --cell $(EQUIV_GATE_CELL) \
+  --box CLOCK_GATE_BOX $(foreach gate,$(EQUIV_GATES),--instance '$(gate)') \
+  --merge-into '$(firstword $(EQUIV_GROUP_GATES))' $(foreach gate,$(wordlist 2,4,$(EQUIV_GROUP_GATES)),--merge '$(gate)')
 
-# Fault test: an AND or OR before a predictor register swaps for its twin
-EQUIV_FAULT_RUN = $(PYTHON) $(PROJECT_ROOT)/tools/equiv_fault.py --prefix u_predictor. \
+# Fault test: an AND or OR before the output register swaps for its twin
+EQUIV_FAULT_PREFIX ?= u_out_skid.head_data_q
+EQUIV_FAULT_RUN = $(PYTHON) $(PROJECT_ROOT)/tools/equiv_fault.py --prefix $(EQUIV_FAULT_PREFIX) \
   $(addprefix --lib ,$(SYNTH_LIB_FILES))
 
 comma := ,
@@ -53,7 +59,7 @@ endef
 
 .PHONY: equiv equiv_inputs equiv_fault_test
 
-# Placed netlist and its scanless copy, reference, stages of the same synthesis run
+# Placed netlist and its functional copy, reference, stages of the same synthesis run
 equiv_inputs: $(EQUIV_DB) $(SYNTH_NETLIST)
 	@rm -rf $(EQUIV_RUN_DIR)/plain $(EQUIV_RUN_DIR)/inputs
 	@mkdir -p $(EQUIV_RUN_DIR)/plain $(EQUIV_RUN_DIR)/inputs
@@ -72,7 +78,7 @@ equiv_inputs: $(EQUIV_DB) $(SYNTH_NETLIST)
 	  || { tail -20 $(EQUIV_RUN_DIR)/reference.log; echo "FAIL: equiv, no reference"; exit 1; }
 	@if grep -q '^stop' $(EQUIV_RUN_DIR)/plain/reference.findings; then \
 	  grep '^stop' $(EQUIV_RUN_DIR)/plain/reference.findings; echo "FAIL: equiv, reference stopped"; exit 1; fi
-	@echo "Boxing the clock root muxes"
+	@echo "Boxing the clock control gates and merging the group clocks"
 	@cd $(EQUIV_RUN_DIR) && $(EQUIV_BOX_RUN) plain/reference.v inputs/reference.v
 	@cp $(EQUIV_RUN_DIR)/plain/reference.v.boxes $(EQUIV_RUN_DIR)/inputs/
 	@cd $(EQUIV_RUN_DIR) && $(EQUIV_BOX_RUN) plain/$(FLOW_DESIGN)_func.v inputs/$(FLOW_DESIGN)_func.v
@@ -88,8 +94,8 @@ equiv: equiv_inputs
 	  echo "FAIL: equiv, no proof (eqcheck exit $$(cat $(EQUIV_RUN_DIR)/exit), see $(EQUIV_RUN_DIR)/eqcheck.log)"; exit 1; \
 	fi
 
-# The check must find one gate changed in a copy of the netlist
-equiv_fault_test: equiv_inputs
+# The check must find one gate changed in a copy of the proved netlist
+equiv_fault_test: equiv
 	@rm -rf $(EQUIV_FAULT_DIR)
 	@mkdir -p $(EQUIV_FAULT_DIR)/inputs
 	@cp -al $(EQUIV_RUN_DIR)/inputs/stages $(EQUIV_RUN_DIR)/inputs/reference.v \
@@ -97,6 +103,7 @@ equiv_fault_test: equiv_inputs
 	@$(EQUIV_FAULT_RUN) $(EQUIV_RUN_DIR)/inputs/$(FLOW_DESIGN)_func.v $(EQUIV_FAULT_DIR)/inputs/$(FLOW_DESIGN)_fault.v
 	@echo "Expecting eqcheck to find a difference"
 	$(call equiv_prove,$(EQUIV_FAULT_DIR),inputs/$(FLOW_DESIGN)_fault.v)
+	@grep -E 'Found difference for|suspect' $(EQUIV_FAULT_DIR)/eqcheck.out | head -4 | sed 's/.*\] //'
 	@if [ "$$(cat $(EQUIV_FAULT_DIR)/exit)" = 1 ]; then \
 	  echo "PASS: equiv_fault_test, the changed gate was found"; \
 	else \

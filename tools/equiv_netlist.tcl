@@ -36,4 +36,5 @@ if {$removed == 0} {
   utl::error EQV 1 "No port matches $::env(EQUIV_SCAN_OUTPUTS)."
 }
 puts "Removed $removed scan output bits from the copy"
+
 write_verilog -remove_cells $physical $::env(EQUIV_FUNC_NETLIST)
