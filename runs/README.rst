@@ -49,3 +49,13 @@ without the macros (11,236 um2).
      - 0
      - 7,469
      - ``run03_signoff.rst``
+   * - 04
+     - 07b6028
+     - Routed, ECO, sign-off (clean build)
+     - +21.4
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 7,469
+     - ``run04_signoff.rst``

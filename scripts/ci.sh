@@ -1,0 +1,40 @@
+#!/bin/sh
+# Landing checks
+set -eu
+cd "$(dirname "$0")/.."
+
+threads=${CI_THREADS:-8}
+config=signoff/attr_decoder.toml
+placed_def=build/flow/results/asap7/attr_decoder/base/3_3_place_gp.def
+
+# Check the reference model against hand-derived values
+echo "== reference model"
+make --no-print-directory model-test
+
+# Make the macro Liberty copies that the configuration names
+make --no-print-directory macro_libs
+
+# Run the bench on the RTL, with coverage and mutants
+echo "== sign-off: lock, design, bench, coverage, mutants"
+signoff run $config -j $threads --out build/signoff/ci_function --only lock,design,bench,coverage,mutants
+
+# Run the flow through global placement and hold it to the floorplan
+echo "== flow through global placement"
+make --no-print-directory FLOW_THREADS=$threads flow_check
+make --no-print-directory FLOW_THREADS=$threads flow_check_test
+
+# Hold the stitched chains to the scan targets
+echo "== scan chains"
+make --no-print-directory FLOW_THREADS=$threads scan_check
+make --no-print-directory FLOW_THREADS=$threads scan_check_test
+
+# Prove the placed netlist equal to the RTL
+echo "== equivalence"
+make --no-print-directory equiv
+make --no-print-directory equiv_fault_test
+
+# Judge constraints and taps on the placed design
+echo "== sign-off early"
+signoff run $config -j $threads --out build/signoff/ci_early --early $placed_def
+
+echo "CI PASS"
