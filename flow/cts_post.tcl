@@ -186,14 +186,21 @@ while {$delay_buffers < 8} {
   incr delay_buffers
 }
 
+# Order the chains by clock leaf
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Report the tree before repair
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair setup and hold, hold at the fast corner
-repair_timing_helper
+# Repair setup on the tree, and leave hold to global routing
+# Hold repaired here on placement estimates was padded again at global routing,
+# where the clock wires' routes move every hold slack by a few picoseconds. So
+# hold is repaired once, on the routes, with the delay cells free again.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -35,6 +35,13 @@ foreach inst [$block getInsts] {
 puts [format "Clock root: %d cells moved to %.2f %.2f um" $moved [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
 detailed_placement
 
+# Keep the delay cells out of the tree
+# The flow frees the HB delay cells for hold repair. They are slow and weak,
+# so the tree must not take them as clock buffers.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7*]
+set_dont_use $delay_cells
+puts "Delay cells barred from the tree: [llength $delay_cells]"
+
 # Take the SRAM clock pins off the tree
 # The tree builder would give the macros a tree of their own, clocked well ahead
 # of the registers. They are hung on the register tree after it is built.

@@ -40,7 +40,9 @@ SYNTH_LEF_FILES = $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 NO_SCAN_FLOPS = DFFHQx4* DFFL* DFFASR* DHL* DLL*
 CONGESTION_CELLS = *x1p*_ASAP7* *xp*_ASAP7*
 SYNTH_DONT_USE = $(CONGESTION_CELLS) $(NO_SCAN_FLOPS) SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
-FLOW_DONT_USE = $(CONGESTION_CELLS) $(NO_SCAN_FLOPS) SDF* ICG*
+# The layout stages may use the HB delay cells, which hold repair needs
+FLOW_CONGESTION_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* INVxp*_ASAP7* N*xp*_ASAP7* X*xp*_ASAP7* HAxp*_ASAP7* MAJ*xp*_ASAP7*
+FLOW_DONT_USE = $(FLOW_CONGESTION_CELLS) $(NO_SCAN_FLOPS) SDF* ICG*
 
 SYNTH_ENV = DESIGN_NAME=$(FLOW_DESIGN) \
   SYNTH_THREADS=$(FLOW_THREADS) \
@@ -189,8 +191,8 @@ flow_check_test: $(FLOW_RESULTS)/3_3_place_gp.odb
 	done
 	@echo "Bad inputs: 5 failed as expected"
 
-# Clock tree, with setup and hold repair on the built tree
-CTS_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,config.mk cts_pre.tcl cts_post.tcl)
+# Clock tree, chains ordered by clock leaf, setup repair on the built tree
+CTS_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,config.mk cts_pre.tcl cts_post.tcl scan_reorder.tcl)
 
 $(STAMP_DIR)/cts.hash: $(FLOW_RESULTS)/3_place.odb FORCE
 	$(call content_stamp,$@,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC_FILES) $(CTS_SCRIPTS) $(PROJECT_ROOT)/tools/tools.mk,$(FLOW_THREADS))
@@ -270,6 +272,7 @@ $(VIEWS_DIR)/$(FLOW_DESIGN).gds: $(FLOW_DIR)/final.gds $(VIEWS_DIR)/model.sdc $(
 	    || { tail -20 $(ECO_LOGS)/7_views_$$corner.log; exit 1; }; \
 	done
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS_DIR)/$(FLOW_DESIGN).v
+	cp $(FLOW_RESULTS)/scan_chains_cts.json $(VIEWS_DIR)/$(FLOW_DESIGN)_scan_chains.json
 	cp $(FLOW_DIR)/final.gds $@
 	@ls -l $(VIEWS_DIR)
 

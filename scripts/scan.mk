@@ -10,8 +10,10 @@ SCAN_THREADS ?= 3
 SCAN_DIR = $(SCAN_ROOT)/build/scan
 SCAN_FLOW_RESULTS = $(SCAN_ROOT)/build/flow/results/asap7/attr_decoder
 
-# Chains as stitched after global placement, and the layouts that carry them
+# Chains as stitched after global placement and as ordered on the clock tree,
+# and the layouts that carry them
 SCAN_CHAINS ?= $(SCAN_FLOW_RESULTS)/base/scan_chains.json
+SCAN_ROUTED_CHAINS ?= $(SCAN_FLOW_RESULTS)/base/scan_chains_cts.json
 SCAN_PLACED_DB ?= $(SCAN_FLOW_RESULTS)/base/3_place.odb
 SCAN_PLACED_DEF ?= $(SCAN_FLOW_RESULTS)/base/3_5_place_dp.def
 SCAN_ROUTED_DB ?= $(SCAN_FLOW_RESULTS)/eco/6_final.odb
@@ -44,7 +46,7 @@ scan_check: $(SCAN_PLACED_DB)
 	$(CHECK_CHAINS) --chains $(SCAN_CHAINS) --def $(SCAN_PLACED_DEF)
 
 scan_check_routed: $(SCAN_ROUTED_DB)
-	$(CHECK_CHAINS) --chains $(SCAN_CHAINS) --def $(SCAN_ROUTED_DEF)
+	$(CHECK_CHAINS) --chains $(SCAN_ROUTED_CHAINS) --def $(SCAN_ROUTED_DEF)
 
 # The check must fail on each faulty copy of the chain definition
 scan_check_test: $(SCAN_PLACED_DB)
@@ -63,7 +65,7 @@ scan_sim: $(SCAN_DIR)/placed.v
 	$(SCAN_SHIFT_SIM) --chains $(SCAN_CHAINS) --netlist $(SCAN_DIR)/placed.v --work $(SCAN_DIR)/placed_sim
 
 scan_sim_routed: $(SCAN_DIR)/routed.v
-	$(SCAN_SHIFT_SIM) --chains $(SCAN_CHAINS) --netlist $(SCAN_DIR)/routed.v --work $(SCAN_DIR)/routed_sim
+	$(SCAN_SHIFT_SIM) --chains $(SCAN_ROUTED_CHAINS) --netlist $(SCAN_DIR)/routed.v --work $(SCAN_DIR)/routed_sim
 
 # The simulation must fail on a definition with two flops swapped, and on a
 # netlist whose groups 0 and 1 share one clock enable
