@@ -27,11 +27,13 @@ include tools/equiv.mk
 ci:
 	./scripts/ci.sh
 
-# Whole sign-off from a clean checkout: layout, both power variants, own scripts
+# Whole sign-off from a clean checkout: layout, both power variants, own scripts.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_ARGS ?=
 
 signoff: layout signoff_inputs
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) -D variant=shift --out $(BUILD)/signoff/attr_decoder-shift-ir --only power,ir
 	$(MAKE) --no-print-directory -k own_checks
 

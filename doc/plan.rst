@@ -321,8 +321,15 @@ from group 0), so a memory's clock pin keeps one gate from synthesis to
 layout. Their read-data registers are grouped like any other register. Each group is
 stitched into four chains by location, chain ``c`` of group ``g`` on
 ``scan_in[4g+c]`` and ``scan_out[4g+c]``, all sixteen within 5% of each
-other in length. No chain ends on a synchronizer's first stage. The scan
-flops have only an inverted output, so chains invert at every flop.
+other in length. Once the clock tree is built, each chain is reordered to
+visit its flops leaf buffer by leaf buffer, with the leaves in the chain's
+placement order and its first and last flop kept. A shift link between two
+leaves carries their skew, and before the reorder a third of such links
+needed a hold buffer, against almost none on one leaf. The reorder cut the
+links between leaves from about 4,900 to 1,000. The chain definition of the
+hand-off views is the one after the reorder. No chain ends on a
+synchronizer's first stage. The scan flops have only an inverted output, so
+chains invert at every flop.
 
 Floorplan
 ---------
