@@ -88,12 +88,6 @@ scheme = "qualified"
 from = ["u_reg_file.read_data_q"]
 reason = "held steady while the acknowledge level is high and never reset; the port captures it only once its acknowledge synchronizer shows the acknowledge"
 
-[[crossing]]
-scheme = "other"
-from = ["u_reg_port.*"]
-to = ["scan_out*"]
-reason = "scan outputs carry chain data only in shift; in functional mode a chain may end on a register-port flop, whose value at scan_out means nothing"
-
 # registers that synthesis re-encodes
 [[retimed]]
 registers = ["u_predictor.*"]
