@@ -38,8 +38,9 @@ First review of the plan
      - serious
      - Two-bit counter, cleared while ``scan_en`` is low, decoded to four
        enables.
-     - The scan-shift simulation of the routed netlist, from each counter
-       start state (first full layout run).
+     - ``make scan_sim_routed``: the scan-shift simulation of the routed
+       netlist from each counter start state (``runs/run04_signoff.rst``
+       and later records).
    * - 3
      - A parameter write during a slice changes the running slice.
      - serious
@@ -76,15 +77,17 @@ First review of the plan
      - serious
      - The estimate alone is the macros' power. The bump array is centred
        on the die.
-     - Sign-off IR in the dense ``func`` and random-data ``shift``
-       workloads (first full layout run).
+     - Sign-off ``ir`` in the dense ``func`` and random-data ``shift``
+       variants, sources at the bump squares (``runs/run04_signoff.rst``
+       and later records).
    * - 9
      - The register-to-register budget is about 75 ps too generous at SS.
      - serious
      - About 770 ps planned per stage, SRAM reads planned at 320 ps, loop
        products kept in carry-save form.
      - Placed timing at SS with scan flops, clock gates, derate and
-       uncertainty (``runs/``).
+       uncertainty (``runs/run01_placement.rst``), and routed sign-off
+       timing in every record from ``runs/run02_first_signoff.rst`` on.
    * - 10
      - A ready flop still reads 1 in the first cycle of its domain's
        reset.
@@ -108,8 +111,9 @@ First review of the plan
      - Lane channels between mirrored position banks are 65 to 73% dense.
      - minor
      - The lanes also take the band above the position banks.
-     - Placement density and global-route congestion of the first placed
-       run (``runs/``).
+     - Placement density of the first placed run
+       (``runs/run01_placement.rst``), and the global-route congestion and
+       router violations of the routed runs (``runs/run05_signoff.rst``).
 
 Second review of the plan
 -------------------------
@@ -233,8 +237,8 @@ specification alone.
      - serious
      - The interface document gives the edge of each group and where
        ``scan_in`` is sampled.
-     - The scan-shift simulation of the routed netlist (first full layout
-       run).
+     - ``make scan_sim_routed``, which checks that each test-clock edge
+       reaches exactly one group (``runs/run04_signoff.rst`` and later).
    * - 26
      - ``out_valid`` falls without a transfer on entering reset or test
        mode, against the stream rule.

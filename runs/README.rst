@@ -59,3 +59,13 @@ without the macros (11,236 um2).
      - 0
      - 7,469
      - ``run04_signoff.rst``
+   * - 05
+     - 16b42bb
+     - Routed, ECO, sign-off (clean build)
+     - +18.9
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 7,278
+     - ``run05_signoff.rst``

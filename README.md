@@ -7,10 +7,10 @@ and entropy decoders. It builds the levels of detail from a slice's geometry
 eight distance lanes, predicts its color by inverse squared distance or by
 the coded predictor index, adds the residual and sends the 10-bit color out.
 It is one flat block in ASAP7 at 1.0 GHz with eleven SRAM macros, about
-40,000 synthesized cells (49,000 placed) and staggered-clock scan in four
+40,000 synthesized cells (47,000 placed) and staggered-clock scan in four
 groups of four chains.
 
-![Routed layout, run 04](doc/images/layout.png)
+![Routed layout, run 05](doc/images/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and
 protocols are in [doc/interface.rst](doc/interface.rst), the design review
@@ -21,35 +21,33 @@ is in [doc/design_review.rst](doc/design_review.rst) and the verification in
 ## Status
 
 The RTL is frozen at commit `45177d9` with a 213.84 x 167.94 um die
-(35,912 um2). Run 04 (`make signoff` from an empty build folder at commit
-`07b6028`, record in `runs/run04_signoff.rst`) gave **SIGNOFF PASS** in
-the dense `func` variant, with 30 checks passed, and the shift variant's
-power and IR passed too. The block is still **not signed off**, because
-one of the project's own targets is missed and listed in
-`signoff/pending`: final utilization is 55.04% against 53% (1.5 points
-allowed). All other own scripts pass. Figures come from run 04 unless a
-row says otherwise.
+(35,912 um2). Run 05 (`make signoff` from an empty build folder at commit
+`16b42bb`, sign-off configuration of commit `9dbd018`, record in
+`runs/run05_signoff.rst`) gave **SIGNOFF PASS** in the dense `func`
+variant with 29 checks passed, the shift variant's power and IR passed,
+and every one of the project's own scripts passed. The block is signed
+off at that run. Figures come from run 05.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS | setup +21.4 ps in func at SS | sign-off `slack`, run 04 |
-| Test clock | 200 MHz, shift and capture | setup +2.31 ns at SS | sign-off `slack`, run 04 |
-| Hold | met at SS and FF in every mode | +6.6 ps (shift, capture), +7.0 ps (func) at FF | sign-off `slack`, run 04 |
+| Core clock | 1.0 GHz at SS | setup +18.9 ps in func at SS | sign-off `slack` |
+| Test clock | 200 MHz, shift and capture | setup +2.35 ns at SS | sign-off `slack` |
+| Hold | met at SS and FF in every mode | +6.6 ps (shift, capture), +9.0 ps (func) at FF | sign-off `slack` |
 | Prediction rate | 4 cycles a point at 8 lanes | 4.000 (`point_cycles`); a whole slice 11,328 cycles | sign-off `bench`, `test=workload` |
 | Fixed loop | color to dependent prediction within 4 cycles | 4.000 cycles a point on the chain case | sign-off `bench`, `test=chain` |
 | Lanes | 6 to 8 | 8 | sign-off `goals` |
-| Utilization | 53% | 53% at the floorplan; **55.04% final (miss)** | floorplan check, `make targets` |
+| Utilization | 53% | 53% at the floorplan; 54.48% final (1.5 points allowed) | floorplan check, `make targets` |
 | Aspect | at most 1.3, long edge north | 1.28 (209.52 x 163.62 um core) | floorplan check |
 | Pins | streams north in order, the rest south | met | floorplan check |
-| Routing layers | signals M1 to M7, M8 and M9 power | met | sign-off `routing`, run 04 |
-| DRC, LVS | clean | 0 router violations; `drc` and `lvs` pass | sign-off, run 04 |
-| Static IR drop | 2.4% per rail at the workload (3% at 1.25x), both workloads | 1.22% (7.66 mV) dense func; 0.77% (4.85 mV) random-data shift | sign-off `ir`, both variants, run 04 |
-| SLVT share | at most 28% of cells | 7.30% | `make targets`, run 04 |
-| Clock skew | 80 ps, core and each shift group | 56.8 ps core; groups 32.5, 24.4, 52.7, 24.5 ps (SS) | `make targets`, run 04 |
-| Hold buffers | under 8% of cell area | 4.95% | `make targets`, run 04 |
-| Scan | 16 chains in 4 groups within 5%, one group an edge | 540 to 548 flops; shift simulation passes from all 4 counter states | `make scan_check_routed`, `make scan_sim_routed` |
-| Reset | no control output unknown after reset | 0 unknown in 602 samples, RTL and netlist | `make reset_xsim reset_xsim_netlist` |
-| Function | bench, coverage, mutants | 9 runs pass, also in four states; 100% lines and branches; 26/30 and 18/20 mutants | sign-off, run 04; `make bench-4state` |
+| Routing layers | signals M1 to M7, M8 and M9 power | met | sign-off `routing` |
+| DRC, LVS | clean | 0 router violations; `drc` and `lvs` pass | sign-off |
+| Static IR drop | 2.4% per rail at the workload (3% at 1.25x), both workloads | 0.99% (6.23 mV) dense func; 0.58% (3.66 mV) random-data shift | sign-off `ir`, both variants |
+| SLVT share | at most 28% of cells | 8.44% | `make targets` |
+| Clock skew | 80 ps, core and each shift group | 64.7 ps core; groups 64.7, 24.4, 57.9, 22.9 ps (SS) | `make targets` |
+| Hold buffers | under 8% of cell area | 2.79% (3,066 buffers, 203 um2) | `make targets` |
+| Scan | 16 chains in 4 groups within 5%, one group an edge | 542 to 548 flops; shift simulation passes from all 4 counter states | `make scan_check_routed`, `make scan_sim_routed` |
+| Reset | no control output unknown after reset | 0 unknown, RTL and netlist | `make reset_xsim reset_xsim_netlist` |
+| Function | bench, coverage, mutants | 9 runs pass, also in four states; 100% lines and branches; 26/30 and 18/20 mutants | sign-off; `make bench-4state` |
 | Equivalence | netlist equal to the RTL | placed netlist proved; sign-off `equiv` and `rtl` pass on the final netlist | `make equiv`, sign-off |
 
 Power and IR figures rest on the requirements' SRAM power estimates and the
