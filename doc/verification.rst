@@ -98,6 +98,10 @@ Bad inputs                   ``make scan_check_test``, ``make scan_sim_test``,
                              ``make reset_xsim_test``: each must fail
 ============================ ================================================
 
+The routed checks (``make scan_check_routed``, ``make scan_sim_routed``)
+read the chain definition written after the chains were reordered on the
+clock tree, and the placed checks the one written at global placement.
+
 The scan-shift simulation runs with zero delay and models flops from the
 slow-corner Liberty functions, because the kit's Verilog flop models race
 in Verilator behind an extra gating level. Hold in shift is left to

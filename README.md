@@ -54,6 +54,14 @@ Power and IR figures rest on the requirements' SRAM power estimates and the
 macros' typical-only view, and the SRAM paths' timing on that view too, so
 they are estimates.
 
+Still open, and listed where they are measured: the narrowest margins are
+hold at +6.6 ps at FF in shift and capture, setup at +18.9 ps, and group
+0's skew at 64.7 ps of the 80 allowed. Six mutant survivors are argued
+unobservable in [doc/verification.rst](doc/verification.rst), by reasoning
+and not by a proof. Sign-off's `rtl` check compares 383 of its 27,367
+points on random cycles only, and the equivalence run treats the four group
+clocks as one in functional mode, as tools/README.rst explains.
+
 ## Use
 
 You need the machine's `signoff` command, Verilator, Python 3, make, and
