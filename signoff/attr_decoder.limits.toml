@@ -83,3 +83,8 @@ max = 8
 figure = "rate_margin_cycles"
 value = "4 + min(1, max(0, 8 - bench_lanes)) + min(1, max(0, 7 - bench_lanes)) - bench_point_cycles"
 min = 0
+
+# Outline fixed at RTL freeze: 213.84 x 167.94 um die from 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 35913
