@@ -1,5 +1,5 @@
 # Attribute decoder sign-off configuration
-include = ["signoff/attr_decoder.limits.toml", "signoff/bumps.toml", "signoff/power_$variant.toml"]
+include = ["signoff/attr_decoder.limits.toml", "signoff/bumps.toml", "signoff/power_$variant.toml", "signoff/faults.toml"]
 name = "attr_decoder-$variant"
 design = "design.json"
 patience = 3

@@ -1,0 +1,44 @@
+# Planted faults for the project's own checks
+# Each build damages a built file of the copy, or patches a source that its
+# check rebuilds, and each needs list names the built files that the check reads.
+
+# chain check
+[[fault]]
+name = "chain_unbalanced"
+build = "python3 tests/faults/damage_chains.py build/flow/results/asap7/attr_decoder/base/scan_chains_cts.json unbalanced"
+command = "make scan_check_routed"
+says = "differ by more than 5%"
+needs = [
+  "build/flow/results/asap7/attr_decoder/base/scan_chains_cts.json",
+  "build/flow/results/asap7/attr_decoder/eco/6_final.odb",
+  "build/flow/final.def",
+]
+
+[[fault]]
+name = "chain_ends_on_synchronizer"
+build = "python3 tests/faults/damage_chains.py build/flow/results/asap7/attr_decoder/base/scan_chains_cts.json synchronizer_end"
+command = "make scan_check_routed"
+says = "ends on the synchronizer stage"
+needs = [
+  "build/flow/results/asap7/attr_decoder/base/scan_chains_cts.json",
+  "build/flow/results/asap7/attr_decoder/eco/6_final.odb",
+  "build/flow/final.def",
+]
+
+# targets script
+[[fault]]
+name = "regular_cells_on_slvt"
+build = "python3 tests/faults/vt_swap.py build/flow/final.def --old R --new SL"
+command = "make targets"
+says = "FAIL  SLVT cells"
+needs = [
+  "build/flow/final.def",
+  "build/targets/final.spef",
+]
+
+# four-state reset run
+[[fault]]
+name = "skid_open_without_reset"
+patch = "tests/faults/skid_open_no_reset.patch"
+command = "make reset_xsim"
+says = "geom_ready x res_ready x"
