@@ -37,7 +37,7 @@ signoff: layout signoff_inputs
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) -D variant=shift --out $(BUILD)/signoff/attr_decoder-shift-ir --only power,ir
 	$(MAKE) --no-print-directory -k own_checks
 
-own_checks: targets targets_test scan_check_routed scan_sim_routed bench-4state reset_xsim reset_xsim_netlist
+own_checks: targets targets_test scan_check_routed scan_sim_routed bench-4state reset_xsim reset_xsim_netlist equiv
 
 clean:
 	rm -rf $(BUILD)/*
