@@ -1,0 +1,272 @@
+Attribute decoder integration notes
+===================================
+
+The attribute decoder is one flat hard block, ``attr_decoder``, that you
+place in the processor between the geometry decoder and the entropy
+decoder. These notes give what the chip must provide around it. The ports,
+registers and protocols are defined in the *Attribute decoder interface*,
+and the function, floorplan and clocking in the *Attribute decoder
+specification*. Figures that change with each run are collected under
+`Measured figures`_ at the end.
+
+Instance and views
+------------------
+
+You instantiate the module ``attr_decoder`` with the ports of the interface
+document's section "Ports". It has no parameters. ``make views`` writes the
+hand-off views into ``build/views``:
+
+=================================== =========================================
+View                                Contents
+=================================== =========================================
+``attr_decoder.gds``                Layout
+``attr_decoder.lef``                Abstract with signal pins and supply pins
+``attr_decoder.v``                  Routed netlist with the eleven macros
+SPEF                                Parasitics at the slow and fast corners
+Liberty and SDC                     Timing models and constraints by mode,
+                                    listed under Clocks_
+``attr_decoder_scan_chains.json``   Chain definition, with a text form of
+                                    the same chains beside it
+=================================== =========================================
+
+The die is 213.84 x 167.94 um (35,912 um2) and holds a 209.52 x 163.62 um
+core inside a 2.16 um margin. The outline was frozen with the RTL and does
+not change between runs. Place the block with its north edge, the long
+one, facing the stream switch.
+
+Pins and routing
+----------------
+
+Every signal pin is a 0.024 x 0.5 um shape on M5 at the die edge, on the
+0.048 um track grid. The interface document's "Ports" tables give the
+north pins in the stream switch's order and the meaning of every pin.
+
+===== ===== ======================================================================
+Edge  Pins  Placement, west to east
+===== ===== ======================================================================
+North 182   Geometry, residual and color streams in the stream switch's order,
+            spread evenly from x = 3.98 to 209.81 um
+South 113   Register port from x = 3.98 to 100.90 um (``cfg_clk`` at the west
+            end), ``clk`` at 106.42 um and ``rst_n`` at 107.38 um, then the
+            test clock and scan ports from 112.90 to 209.81 um
+===== ===== ======================================================================
+
+The block routes its signals on M1 to M7, and M8 and M9 carry only its
+power grid, so the chip routes no signals over it. The abstract carries
+obstructions on the routing layers and gives the M9 straps as the ``VDD``
+and ``VSS`` pins.
+
+Supply
+------
+
+The block's grid assumes that the chip's bump array lies directly above
+it, at a 50 um pitch centred on the die, with a VDD bump at the die's
+centre (106.92, 83.97 um from the block's lower-left corner) and VDD and
+VSS alternating in a checkerboard. Over this outline that gives three rows
+(y = 33.97, 83.97 and 133.97 um) and five columns (x = 6.92 to 206.92 um),
+7 VDD bumps and 8 VSS bumps. Each bump lands on a 20 um square on M9, and
+the outer columns reach 3.08 um past the west and east edges. If the chip's
+array cannot be placed on these positions, the block's static drop has to
+be analysed again with the real bump sites.
+
+The bumps, or the chip's own grid, meet the straps below. Each strap is
+1.6 um wide, and each net repeats every 10 um, set in the grid script by a
+3.4 um spacing and a 2.0 um offset from the core edge. Positions are
+centrelines from the block's lower-left corner, with the strap count in
+parentheses.
+
+===== ========== =========================== ===========================
+Layer Direction  VDD                         VSS
+===== ========== =========================== ===========================
+M9    Vertical   x = 9.16 to 209.16 um (21)  x = 4.16 to 204.16 um (21)
+M8    Horizontal y = 9.16 to 159.16 um (16)  y = 4.16 to 164.16 um (17)
+===== ========== =========================== ===========================
+
+The M9 straps run from y = 2.15 to 165.79 um. If the chip's M9 grid
+continues across the block's edges, keep it on the same x positions.
+
+The static drop is limited to 3% of 0.63 V at 1.25 times the worst
+workload, and that limit covers the whole supply path. The drops of the
+levels add, so the block's own drop, measured with ideal supplies at the
+bump squares, is its share of the budget, and the remainder is what the
+chip's bumps, package and upper grid may take. Both shares are given under
+`Measured figures`_.
+
+Clocks
+------
+
+============ ============ ======= ================== =================================
+Clock        Port         Period  Modes              Relation
+============ ============ ======= ================== =================================
+``clk``      ``clk``      1.0 ns  func               Asynchronous to ``cfg_clk``
+``cfg_clk``  ``cfg_clk``  10 ns   func               Asynchronous to ``clk``
+``test_clk`` ``test_clk`` 5.0 ns  shift, capture     Replaces both in test mode
+============ ============ ======= ================== =================================
+
+The block synchronizes its own crossings between ``clk`` and ``cfg_clk``,
+so the chip needs no phase relation between them. Hold ``test_clk`` low in
+functional mode, and ``clk`` and ``cfg_clk`` low in test mode.
+
+Each clock has an insertion delay inside the block, listed under
+`Measured figures`_ for both corners. The Liberty views carry it as each
+clock pin's minimum and maximum clock tree path, so a clock tree builder
+that reads Liberty can balance the block from them. The port budgets
+count from the mean arrival at the block's flops, so the chip's
+registers that talk to the stream ports should be balanced against the mean
+insertion delay of ``clk``, and those of the register port against that of
+``cfg_clk``.
+
+Use the views of the mode that you time:
+
+======== ============= =========== ============================== ============================
+Mode     ``test_mode`` ``scan_en`` Liberty                        SDC
+======== ============= =========== ============================== ============================
+func     0             0           ``attr_decoder_slow.lib``,     ``attr_decoder_func.sdc``
+                                   ``attr_decoder_fast.lib``
+shift    1             1           Test-mode Liberty              ``attr_decoder_shift.sdc``
+capture  1             0           Test-mode Liberty              ``attr_decoder_capture.sdc``
+======== ============= =========== ============================== ============================
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``cfg_rst_n`` the register port, each
+on its own and through its own two-stage synchronizer. The interface
+document's section "Resets" gives what each does and how long to hold it,
+and its table "Outcome where requests meet" covers a reset during an
+access or a slice. At power-up:
+
+#. Hold ``test_mode`` and ``scan_en`` low, and both resets low.
+#. Start ``clk`` and ``cfg_clk``, and keep each reset low for at least two
+   cycles of its own clock once the clock is stable.
+#. Release the resets in either order. A register access may start in the
+   first ``cfg_clk`` cycle after the register port leaves reset, and it
+   waits for the core if the core is still in reset.
+#. Write the slice parameters, then ``CONTROL``.
+
+Memory contents are neither cleared nor needed after a reset. A core reset
+in the middle of a slice leaves unsent words in the geometry and entropy
+decoders, which the next slice would take. Restart both decoders before
+the next start write, and write every parameter again, since the reset
+returned them to their defaults.
+
+Test
+----
+
+While ``test_mode`` is high, the two root muxes select ``test_clk`` for
+the core and the register port, and the block holds its handshake outputs
+low. The registers form 16 chains in four groups, chain ``c`` of group
+``g`` on ``scan_in[4g+c]`` and ``scan_out[4g+c]``. In shift, a two-bit
+phase counter opens one group gate on each rising edge of ``test_clk``, so
+group ``g`` shifts on edges ``4n+g``, counted from the first edge at which
+``scan_en`` is sampled high, as the interface document's section "Test
+mode" gives in full. A full load therefore takes four ``test_clk`` cycles
+for each flop of the longest chain. In capture every group takes every
+edge.
+
+A pattern generator needs the following:
+
+* The chain definition from ``attr_decoder_scan_chains.json`` (flops in
+  shift order from ``scan_in`` to ``scan_out``, group and group clock), or
+  its text form, which also gives each chain's shift phase and the
+  polarity at every flop.
+* The inversion at each flop. The kit's scan flops have only an inverted
+  output, so a bit is inverted each time it passes a flop.
+* The constraints of each mode, as in the table under Clocks_, with
+  ``clk`` and ``cfg_clk`` held at 0 in both test modes.
+* The clock gates. Each group gate's enable is ``!scan_en | phase[g]``, so
+  all four are open in capture, and the register port's gate opens with
+  group 0. The gates that synthesis inserted take ``scan_en`` as their test
+  enable, so they are open in shift and follow their functional enable in
+  capture.
+* The two phase counter flops, which are not scanned and are cleared while
+  ``scan_en`` is low.
+* The resets. ``rst_n`` and ``cfg_rst_n`` reach only the first stage of
+  their synchronizers, so in test mode they are ordinary inputs, and each
+  domain's reset comes from the scanned second stage.
+* The memories, which are not scanned, have no test view and are not
+  accessed while ``scan_en`` is high. Take their read data as unknown.
+
+After test mode, assert both resets before any transfer.
+
+Port environment
+----------------
+
+The mode SDCs hold the specification's budgets below. Every minimum delay
+is 0, and each delay counts from the mean clock arrival at the block's
+flops. The driving cells and loads belong to the chip, so add
+your own ``set_driving_cell`` and ``set_load`` for every port. The block's
+own sign-off used a ``BUFx4`` driver and a 10 fF load in their place.
+
+============================================ ============ ================ ==========
+Ports                                        Clock        Delay (max)      Modes
+============================================ ============ ================ ==========
+``geom_valid``, ``geom_data``                ``clk``      400 ps input     func
+``res_valid``, ``res_data``, ``out_ready``   ``clk``      500 ps input     func
+``geom_ready``, ``res_ready``,               ``clk``      450 ps output    func
+``out_valid``, ``out_data``
+Register port pins except ``cfg_clk``        ``cfg_clk``  4 ns             func
+``scan_in``, ``scan_out``                    ``clk``      500 ps input,    func
+                                                          450 ps output
+Every port except the clocks                 ``test_clk`` 2 ns             shift,
+                                                                           capture
+============================================ ============ ================ ==========
+
+``rst_n`` is asynchronous and only bounded to one ``clk`` period into its
+synchronizer. Every stream input except ``out_ready`` goes straight into a
+register, and every stream output comes from one.
+
+Known limits
+------------
+
+* The SRAM macros have only a typical timing view, which the constraints
+  derate by 10%, and their power is the specification's estimate. The
+  SRAM paths' timing, the power and the static drop are therefore
+  estimates.
+* The narrowest margins are the func setup slack at SS, the hold slack in
+  shift and capture at FF, and group 0's clock skew. Their figures are
+  below.
+* If you time the block flat with the kit's sequential Liberty, note that
+  its clock gate cells put a ``when`` condition on the ``CLK`` to ``GCLK``
+  arc. Under the modes' case analysis OpenROAD's timer then carried no
+  rising edge past the gates and found no constrained path. Remove those
+  conditions in a working copy of the Liberty.
+
+Measured figures
+----------------
+
+The figures below come from run 05, the sign-off run, whose record holds
+the sign-off figures. The insertion delays were measured on run 05's
+routed database with the parasitics that sign-off extracted, one timing
+session for each mode and corner, with propagated clocks and the 5%
+derates. Each flop clock pin's arrival is taken midway between its early
+and late value, and the macros' clock pins are left out. The same sessions reproduced run 05's sign-off
+slacks.
+
+=========================================== ==================================== ==================
+Figure                                      Value                                Source
+=========================================== ==================================== ==================
+Setup slack, func, SS                       +18.9 ps                             Run 05 sign-off
+Setup slack, shift and capture, SS          +2.35 ns                             Run 05 sign-off
+Hold slack, func, FF                        +9.0 ps                              Run 05 sign-off
+Hold slack, shift and capture, FF           +6.6 ps                              Run 05 sign-off
+Clock skew, group 0, SS                     64.7 ps of the 80 ps allowed         Run 05 targets
+Static drop, dense slices in func           0.99% (6.23 mV) per rail, estimate   Run 05 sign-off
+Static drop, random-data shift              0.58% (3.66 mV) per rail, estimate   Run 05 sign-off
+Drop left for the chip, dense workload      8.9 mV (1.41%) at its power,         Derived from
+                                            11.1 mV (1.76%) at 1.25 times        run 05
+Power, dense func and shift                 39.2 mW and 9.9 mW, estimates        Run 05 sign-off
+Scan chain length                           542 to 548 flops                     Run 05 chain check
+Test clock cycles for a full load           2,192 (10.96 us at 200 MHz)          Derived from
+                                                                                 run 05
+=========================================== ==================================== ==================
+
+Clock insertion delay from the clock port to the flop clock pins, run 05:
+
+============ =============== ============= =================== ============= ===================
+Clock        Mode            Mean at SS    Range at SS         Mean at FF    Range at FF
+============ =============== ============= =================== ============= ===================
+``clk``      func            402.7 ps      388.9 to 450.9 ps   213.1 ps      202.2 to 232.1 ps
+``cfg_clk``  func            283.9 ps      283.1 to 284.7 ps   154.0 ps      152.7 to 155.7 ps
+``test_clk`` shift, capture  435.7 ps      422.0 to 484.0 ps   228.9 ps      218.1 to 247.9 ps
+============ =============== ============= =================== ============= ===================

@@ -17,6 +17,7 @@ protocols are in [doc/interface.rst](doc/interface.rst), the design review
 is in [doc/design_review.rst](doc/design_review.rst) and the verification in
 [doc/verification.rst](doc/verification.rst). Runs are recorded in
 [runs/](runs/README.rst).
+The integration notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
