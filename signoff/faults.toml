@@ -25,6 +25,19 @@ needs = [
   "build/flow/final.def",
 ]
 
+# shift simulation
+[[fault]]
+name = "groups_share_enable"
+build = "python3 tests/faults/shared_enable.py build/scan/routed.v --group 3 --enable-of 2"
+command = "make scan_sim_routed"
+says = "group 3 clock is 1, group 2 expected alone"
+release = true
+needs = [
+  "build/flow/results/asap7/attr_decoder/base/scan_chains_cts.json",
+  "build/flow/results/asap7/attr_decoder/eco/6_final.odb",
+  "build/scan/routed.v",
+]
+
 # targets script
 [[fault]]
 name = "regular_cells_on_slvt"
@@ -42,3 +55,18 @@ name = "skid_open_without_reset"
 patch = "tests/faults/skid_open_no_reset.patch"
 command = "make reset_xsim"
 says = "geom_ready x res_ready x"
+
+# equivalence run
+# The copy lies at another path, and the flow's stamps hold absolute paths, so
+# make would redo synthesis and placement. The two -o options keep the built
+# netlist and the placed database as they are.
+[[fault]]
+name = "changed_gate"
+build = "make -f tests/faults/faults.mk changed_gate"
+command = 'make equiv EQUIV_THREADS=4 -o "$(pwd)/build/synth/attr_decoder.v" -o "$(pwd)/build/flow/results/asap7/attr_decoder/base/3_3_place_gp.odb"'
+says = "FAIL: equiv, no proof"
+needs = [
+  "build/flow/results/asap7/attr_decoder/base/3_3_place_gp.odb",
+  "build/synth/attr_decoder.v",
+  "build/synth/stages",
+]
