@@ -96,6 +96,15 @@ Reset from unknown state     ``make reset_xsim``: no control output unknown
                              RTL and the synthesized netlist
 Bad inputs                   ``make scan_check_test``, ``make scan_sim_test``,
                              ``make reset_xsim_test``: each must fail
+Planted faults               Sign-off's ``faults`` check, in a copy of the
+                             project and its build: an unbalanced chain and
+                             a chain ending on a synchronizer fail the chain
+                             check, two groups on one enable the shift
+                             simulation, regular cells on SLVT ``make
+                             targets``, an input skid flag without reset
+                             ``make reset_xsim`` and one changed gate ``make
+                             equiv``. The shift simulation's fault runs
+                             only at a release.
 ============================ ================================================
 
 The routed checks (``make scan_check_routed``, ``make scan_sim_routed``)
