@@ -254,28 +254,6 @@ $(FLOW_DIR)/final.gds: $(ECO_RESULTS)/6_final.gds
 
 layout: $(FLOW_DIR)/final.gds
 
-# Hand-off views, one session a corner. The timing views read the constraints
-# without the board's driving cell, which would count into every arc.
-VIEWS_DIR = $(PROJECT_ROOT)/build/views
-VIEW_CORNERS = slow fast
+include $(PROJECT_ROOT)/flow/views.mk
 
-$(VIEWS_DIR)/model.sdc: $(FLOW_SDC_FILES)
-	@mkdir -p $(VIEWS_DIR)
-	sed '/set_driving_cell/d' $(PROJECT_ROOT)/constraints/environment.sdc > $(VIEWS_DIR)/model_environment.sdc
-	sed 's|constraints/environment.sdc|$(VIEWS_DIR)/model_environment.sdc|' $(PROJECT_ROOT)/constraints/flow.sdc > $@
-
-$(VIEWS_DIR)/$(FLOW_DESIGN).gds: $(FLOW_DIR)/final.gds $(VIEWS_DIR)/model.sdc $(PROJECT_ROOT)/flow/views.tcl
-	@for corner in $(VIEW_CORNERS); do \
-	  echo "Writing the $$corner views"; \
-	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-	    VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) > /dev/null \
-	    || { tail -20 $(ECO_LOGS)/7_views_$$corner.log; exit 1; }; \
-	done
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS_DIR)/$(FLOW_DESIGN).v
-	cp $(FLOW_RESULTS)/scan_chains_cts.json $(VIEWS_DIR)/$(FLOW_DESIGN)_scan_chains.json
-	cp $(FLOW_DIR)/final.gds $@
-	@ls -l $(VIEWS_DIR)
-
-views: $(VIEWS_DIR)/$(FLOW_DESIGN).gds
-
-.PHONY: cts global_route route final eco layout views
+.PHONY: cts global_route route final eco layout
