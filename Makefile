@@ -21,6 +21,7 @@ include flow/flow.mk
 include tools/sim.mk
 include scripts/targets.mk
 include scripts/scan.mk
+include scripts/reports.mk
 include tools/equiv.mk
 
 # checks run on every landing
