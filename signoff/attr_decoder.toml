@@ -88,10 +88,10 @@ scheme = "qualified"
 from = ["u_reg_file.read_data_q"]
 reason = "held steady while the acknowledge level is high and never reset; the port captures it only once its acknowledge synchronizer shows the acknowledge"
 
-# registers that synthesis re-encodes
+# registers left to the random runs
 [[retimed]]
-registers = ["u_predictor.*"]
-reason = "synthesis re-encodes the loop's multiplier registers (the carry-save pairs, whose sum alone is used, and the triple weights); the equivalence run (make equiv) proves the placed netlist equal to the RTL"
+registers = ["u_predictor.fetch_triple_q", "u_predictor.loop_triple_q"]
+reason = "the triple weights of the fetch and loop stages are declared with bits 17 down to 1, because bit 0 equals the weight's own bit 0. The comparison pairs their bits one place apart, so bits 1 to 16 differ and bit 17 of the netlist has no partner, although synthesis keeps each bit under its declared number. Synthesis re-encodes no predictor register, and the carry-save pairs and every other predictor register are compared bit by bit. The equivalence run (make equiv) proves the placed netlist equal to the RTL."
 
 # scan ports in functional mode
 # They carry no data there, but stay timed on clk with the stream budgets,
