@@ -72,9 +72,11 @@ ORFS = $(MAKE) --no-print-directory -C $(PROJECT_ROOT) -f $(FLOW_HOME)/Makefile 
 
 # A stamp holds the hashes of a stage's inputs and settings, and is rewritten
 # only when they change, so a stage reruns on new content, never on a new date.
+# Paths are taken relative to the project root, so that a copy of the project
+# elsewhere, with its build folder, reruns nothing.
 define content_stamp
 	@mkdir -p $(STAMP_DIR)
-	@{ sha256sum $(2); echo '$(3)' | sha256sum; } > $(1).new
+	@{ cd $(PROJECT_ROOT) && sha256sum $(patsubst $(PROJECT_ROOT)/%,%,$(2)); echo '$(subst $(PROJECT_ROOT),.,$(3))' | sha256sum; } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "Inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 
