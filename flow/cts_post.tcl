@@ -54,14 +54,17 @@ proc net_driver {net} {
 # Hang each SRAM clock pin on the register tree, by a buffer of its own
 # A macro clock pin loads a net like fifty register clock pins, which would slow
 # the registers of the leaf it joined. So each SRAM gets a buffer beside its pin,
-# as a leaf of its own. It is fed two levels above a nearby leaf buffer, because
+# as a leaf of its own. It is fed three levels above a nearby leaf buffer, because
 # its long wire and heavy pin make it slower than a leaf buffer, and a late macro
-# clock costs hold buffers at the macro's 50 ps hold time. The buffer has a small
-# input, and SRAMs share no feed where they can help it, so that the feed's own
-# leaves are not slowed.
+# clock costs hold buffers at the macro's 50 ps hold time. Fed two levels above,
+# the SRAMs were clocked with their registers and their inputs took about 630
+# hold buffers. Three levels clock them about 40 ps earlier, and about 210 are
+# needed. The buffer has a small input, and SRAMs share no feed where they can
+# help it, so that the feed's own leaves are not slowed.
 set dbu [$block getDbUnitsPerMicron]
 set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
 set used_feeds {}
+set sram_feed_levels 3
 set index 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name net_name
@@ -80,8 +83,11 @@ foreach entry $::sram_clock_pins {
     }
     lassign [lrange [$leaf_driver getAvgXY] 1 2] x y
     set feed [[[$leaf_driver getInst] findITerm A] getNet]
-    set feed_driver [net_driver $feed]
-    if {$feed_driver ne "NULL" && [string match BUF* [[[$feed_driver getInst] getMaster] getName]]} {
+    for {set level 1} {$level < $sram_feed_levels} {incr level} {
+      set feed_driver [net_driver $feed]
+      if {$feed_driver eq "NULL" || ![string match BUF* [[[$feed_driver getInst] getMaster] getName]]} {
+        break
+      }
       set feed [[[$feed_driver getInst] findITerm A] getNet]
     }
     lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $feed]
@@ -167,6 +173,10 @@ proc leaf_sinks {root} {
   }
   return $sinks
 }
+
+# Trim the late branches of the group trees
+source [file join [file dirname [info script]] clock_trim.tcl]
+estimate_parasitics -placement
 
 # Delay the register port tree in test mode to meet group 0
 # The register port flops shift with group 0, but their tree is shorter. Buffers

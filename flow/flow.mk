@@ -194,7 +194,7 @@ flow_check_test: $(FLOW_RESULTS)/3_3_place_gp.odb
 	@echo "Bad inputs: 5 failed as expected"
 
 # Clock tree, chains ordered by clock leaf, setup repair on the built tree
-CTS_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,config.mk cts_pre.tcl cts_post.tcl scan_reorder.tcl)
+CTS_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,config.mk cts_pre.tcl cts_post.tcl clock_trim.tcl scan_reorder.tcl)
 
 $(STAMP_DIR)/cts.hash: $(FLOW_RESULTS)/3_place.odb FORCE
 	$(call content_stamp,$@,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC_FILES) $(CTS_SCRIPTS) $(PROJECT_ROOT)/tools/tools.mk,$(FLOW_THREADS))
