@@ -3,10 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)
-set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
@@ -16,7 +13,11 @@ proc extract_and_read {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  read_spef $spef
+
+  # Read the wires into every corner, or the fast one keeps its estimates
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
 
 proc violations {} {
@@ -56,13 +57,22 @@ proc net_pins {} {
 }
 
 # Time the routed design on extracted wires
+# The constraints are read once the wires are, so that each port budget counts
+# from the mean clock arrival of the routed tree, as sign-off takes it.
 extract_and_read $spef
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
 set before [violations]
 report_state before $before
 report_checks -path_delay max -group_path_count 5 -format end -digits 1
 report_checks -path_delay min -group_path_count 5 -format end -digits 1
 
-set clean [expr {[dict get $before setup_ends] == 0 && [dict get $before hold_ends] == 0 && [dict get $before slew] == 0 && [dict get $before capacitance] == 0}]
+# Hold is repaired here to 5 ps on the extracted wires. Global routing pads hold
+# to 10 ps on its own estimates, and detailed routing leaves a few hundred ends
+# below 5 ps, the lowest near 1.5 ps.
+set hold_margin 5.0
+set clean [expr {[dict get $before setup_ends] == 0 && [dict get $before hold_wns] >= $hold_margin && [dict get $before slew] == 0 && [dict get $before capacitance] == 0}]
 if {$clean} {
   puts "Nothing to repair, the routed design is written unchanged"
 } else {
@@ -72,7 +82,7 @@ if {$clean} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 0
+  repair_timing -hold -hold_margin $hold_margin
   detailed_placement
 
   # Drop the wires of nets whose pins changed or moved
