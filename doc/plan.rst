@@ -295,6 +295,17 @@ gate's enable is ``!scan_en | phase[g]``, so all gates are open in capture
 and functional mode. Synthesis adds functional clock gates for registers
 with enables, whose test enable is ``scan_en``.
 
+The tree builder grows one tree below each group gate and below the
+register port gate. The SRAM clock pins are taken off before it runs and
+hung afterwards, each by a buffer of its own fed three levels above a
+nearby leaf, so that a macro is clocked about 40 ps ahead of its registers
+and its 50 ps hold time costs fewer buffers at its inputs. Branches that
+end more than 12 ps after their group's median arrival are then trimmed,
+by upsizing the buffer with the slowest output on the branch, and the
+register port tree is delayed in test mode to within 12 ps of group 0.
+Hold is repaired at global routing to a 10 ps margin, and again on the
+extracted wires after detailed routing to 5 ps.
+
 Each domain's reset is synchronized by two flops and used as a
 synchronous reset, because the kit's scan flops have no asynchronous
 reset. The register port crosses to the core by the four-phase level
