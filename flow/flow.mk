@@ -246,13 +246,16 @@ $(ECO_RESULTS)/6_final.gds: $(STAMP_DIR)/eco.hash
 
 eco: $(ECO_RESULTS)/6_final.gds
 
-# Layout for sign-off, and its picture
+# Layout for sign-off, its picture and its placement density
 $(FLOW_DIR)/final.gds: $(ECO_RESULTS)/6_final.gds
 	cp $(ECO_RESULTS)/6_final.def $(FLOW_DIR)/final.def
 	cp $(ECO_RESULTS)/6_final.gds $(FLOW_DIR)/final.gds
 	QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=eco run OPENROAD_EXE=$(shell command -v openroad) \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=6_picture PICTURE_ROUTED=1 PICTURE_WIDTH=640 \
 	  PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE=$(FLOW_DIR)/final.png
+	QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=eco run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=6_density PICTURE_DENSITY=1 PICTURE_WIDTH=640 \
+	  PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE=$(FLOW_DIR)/density.png
 
 layout: $(FLOW_DIR)/final.gds
 

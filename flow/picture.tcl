@@ -18,4 +18,8 @@ if {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)} {
     lappend hidden -display_option [list Layers/$layer false]
   }
 }
+# Show the placement density of the cells, if asked
+if {[info exists ::env(PICTURE_DENSITY)] && $::env(PICTURE_DENSITY)} {
+  lappend hidden -display_option [list {Heat Maps/Placement Density} true]
+}
 save_image -width $::env(PICTURE_WIDTH) {*}$hidden $::env(PICTURE)
