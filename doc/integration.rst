@@ -16,18 +16,23 @@ You instantiate the module ``attr_decoder`` with the ports of the interface
 document's section "Ports". It has no parameters. ``make views`` writes the
 hand-off views into ``build/views``:
 
-=================================== =========================================
-View                                Contents
-=================================== =========================================
-``attr_decoder.gds``                Layout
-``attr_decoder.lef``                Abstract with signal pins and supply pins
-``attr_decoder.v``                  Routed netlist with the eleven macros
-SPEF                                Parasitics at the slow and fast corners
-Liberty and SDC                     Timing models and constraints by mode,
-                                    listed under Clocks_
-``attr_decoder_scan_chains.json``   Chain definition, with a text form of
-                                    the same chains beside it
-=================================== =========================================
+======================================== ====================================
+View                                     Contents
+======================================== ====================================
+``attr_decoder.gds``                     Layout
+``attr_decoder.lef``                     Abstract with signal and supply pins
+``attr_decoder.v``                       Routed netlist with the eleven macros
+``attr_decoder_ss.spef``,                Parasitics at the slow and fast
+``attr_decoder_ff.spef``                 corners (one set of RC rules)
+``attr_decoder_MODE_ss.lib``,            Timing model of each mode (``func``,
+``attr_decoder_MODE_ff.lib``             ``shift``, ``capture``) and corner
+``attr_decoder_MODE.sdc``                Constraints of each mode, without
+                                         the board environment
+``attr_decoder_board.sdc``               The driving cell and load that the
+                                         block's own sign-off assumed
+``attr_decoder_scan_chains.json``,       Chain definition, and the same
+``attr_decoder_scan_chains.txt``         chains as readable text
+======================================== ====================================
 
 The die is 213.84 x 167.94 um (35,912 um2) and holds a 209.52 x 163.62 um
 core inside a 2.16 um margin. The outline was frozen with the RTL and does
@@ -52,9 +57,10 @@ South 113   Register port from x = 3.98 to 100.90 um (``cfg_clk`` at the west
 ===== ===== ======================================================================
 
 The block routes its signals on M1 to M7, and M8 and M9 carry only its
-power grid, so the chip routes no signals over it. The abstract carries
-obstructions on the routing layers and gives the M9 straps as the ``VDD``
-and ``VSS`` pins.
+power grid, so the chip routes no signals over it. The abstract closes M1
+to M8 with obstructions, M8 included because the block's M8 straps are not
+pins, and gives the M9 straps as the ``VDD`` and ``VSS`` pins. Only the
+chip's M9 power may cross the block, on the positions of those straps.
 
 Supply
 ------
@@ -118,14 +124,22 @@ insertion delay of ``clk``, and those of the register port against that of
 
 Use the views of the mode that you time:
 
-======== ============= =========== ============================== ============================
-Mode     ``test_mode`` ``scan_en`` Liberty                        SDC
-======== ============= =========== ============================== ============================
-func     0             0           ``attr_decoder_slow.lib``,     ``attr_decoder_func.sdc``
-                                   ``attr_decoder_fast.lib``
-shift    1             1           Test-mode Liberty              ``attr_decoder_shift.sdc``
-capture  1             0           Test-mode Liberty              ``attr_decoder_capture.sdc``
-======== ============= =========== ============================== ============================
+======== ============= =========== ================================= ============================
+Mode     ``test_mode`` ``scan_en`` Liberty                           SDC
+======== ============= =========== ================================= ============================
+func     0             0           ``attr_decoder_func_ss.lib``,     ``attr_decoder_func.sdc``
+                                   ``attr_decoder_func_ff.lib``
+shift    1             1           ``attr_decoder_shift_ss.lib``,    ``attr_decoder_shift.sdc``
+                                   ``attr_decoder_shift_ff.lib``
+capture  1             0           ``attr_decoder_capture_ss.lib``,  ``attr_decoder_capture.sdc``
+                                   ``attr_decoder_capture_ff.lib``
+======== ============= =========== ================================= ============================
+
+The timing models carry no on-chip variation derate in their arcs. Apply
+the specification's 5% derate on cells and nets to them at chip level, and
+10% on the SRAM paths, as the block's own constraints do. Each view was
+written in a session with its one corner loaded, so the fast models carry
+fast delays only.
 
 Resets
 ------
