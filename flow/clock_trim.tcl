@@ -1,12 +1,13 @@
 # Clock tree trim of late branches
 
-# A few branches of the built tree end 40 to 60 ps after the rest of their
-# group, each behind one weak buffer with a slow output slope (a BUFx2 or BUFx4
-# loaded by a long wire or a clock gate). The tree builder sizes a buffer for
-# its estimated load and does not come back to it. Each such branch is trimmed
-# here by upsizing the buffer with the slowest output on its path, and a new
-# size is kept only if it narrows its group's spread of late arrivals. Buffers
-# above more than 200 registers are left alone, since they move a whole group.
+# A branch of the built tree can end well after the rest of its group behind
+# one small buffer with a slow output slope, loaded by a long wire, a clock gate
+# or an SRAM clock buffer. The tree builder sizes a buffer for the load that it
+# sees and does not come back to it after the SRAMs are hung. Each branch that
+# ends more than 12 ps after its group's median is trimmed here by upsizing the
+# buffer with the slowest output on its path, and a new size is kept only if it
+# narrows its group's spread of late arrivals. Buffers above more than 200
+# registers are left alone, since they move a whole group.
 
 set trim_block [ord::get_db_block]
 set ::trim_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}

@@ -57,10 +57,12 @@ proc net_driver {net} {
 # as a leaf of its own. It is fed three levels above a nearby leaf buffer, because
 # its long wire and heavy pin make it slower than a leaf buffer, and a late macro
 # clock costs hold buffers at the macro's 50 ps hold time. Fed two levels above,
-# the SRAMs were clocked with their registers and their inputs took about 630
-# hold buffers. Three levels clock them about 40 ps earlier, and about 210 are
-# needed. The buffer has a small input, and SRAMs share no feed where they can
-# help it, so that the feed's own leaves are not slowed.
+# the buffers' inputs loaded small tree buffers (a BUFx2 in group 0, a BUFx4f
+# with three of them in group 2), whose slow output made every register below
+# them 40 to 60 ps late, and the SRAMs' inputs took about 630 hold buffers. Three
+# levels up, the feeds are larger, the SRAMs are clocked about 40 ps ahead of
+# their registers, and about 210 hold buffers are needed. SRAMs share no feed
+# where they can help it, so that the feed's own leaves are not slowed.
 set dbu [$block getDbUnitsPerMicron]
 set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
 set used_feeds {}
