@@ -33,7 +33,9 @@ ci:
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?=
 
-signoff: layout signoff_inputs
+# The routed netlist of the shift simulation is built first, because a planted
+# fault of the sign-off run damages it.
+signoff: layout signoff_inputs $(SCAN_DIR)/routed.v
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) -D variant=shift --out $(BUILD)/signoff/attr_decoder-shift-ir --only power,ir
 	$(MAKE) --no-print-directory -k own_checks
