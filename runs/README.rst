@@ -69,3 +69,13 @@ without the macros (11,236 um2).
      - 0
      - 7,278
      - ``run05_signoff.rst``
+   * - 06
+     - 43113e0
+     - Routed, ECO, release sign-off (clean build)
+     - +26.3
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 0
+     - 7,258
+     - ``run06_release.rst``
