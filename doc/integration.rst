@@ -237,9 +237,11 @@ Known limits
   derate by 10%, and their power is the specification's estimate. The
   SRAM paths' timing, the power and the static drop are therefore
   estimates.
-* The narrowest margins are the func setup slack at SS, the hold slack in
-  shift and capture at FF, and group 0's clock skew. Their figures are
-  below.
+* The narrowest margin is hold at FF in shift and capture, on the paths
+  from group 0 into the register port's read data, whose test clock trees
+  share no buffer. The next is the func setup slack at SS. Their figures
+  are below. A chip-level timing run that adds its own variation to the
+  test clock should keep these paths in view.
 * If you time the block flat with the kit's sequential Liberty, note that
   its clock gate cells put a ``when`` condition on the ``CLK`` to ``GCLK``
   arc. Under the modes' case analysis OpenROAD's timer then carried no
@@ -249,38 +251,37 @@ Known limits
 Measured figures
 ----------------
 
-The figures below come from run 05, the sign-off run, whose record holds
-the sign-off figures. The insertion delays were measured on run 05's
-routed database with the parasitics that sign-off extracted, one timing
-session for each mode and corner, with propagated clocks and the 5%
-derates. Each flop clock pin's arrival is taken midway between its early
-and late value, and the macros' clock pins are left out. The same sessions reproduced run 05's sign-off
-slacks.
+The figures below come from run 06, release 1.0, whose record is in
+``runs/run06_release.rst``. The insertion delays are the ones that
+``make reports`` takes from that sign-off run: each flop clock pin's
+arrival, midway between its early and late value, with propagated clocks,
+the parasitics that sign-off extracted and the 5% derates. The macros'
+clock pins are left out.
 
 =========================================== ==================================== ==================
 Figure                                      Value                                Source
 =========================================== ==================================== ==================
-Setup slack, func, SS                       +18.9 ps                             Run 05 sign-off
-Setup slack, shift and capture, SS          +2.35 ns                             Run 05 sign-off
-Hold slack, func, FF                        +9.0 ps                              Run 05 sign-off
-Hold slack, shift and capture, FF           +6.6 ps                              Run 05 sign-off
-Clock skew, group 0, SS                     64.7 ps of the 80 ps allowed         Run 05 targets
-Static drop, dense slices in func           0.99% (6.23 mV) per rail, estimate   Run 05 sign-off
-Static drop, random-data shift              0.58% (3.66 mV) per rail, estimate   Run 05 sign-off
-Drop left for the chip, dense workload      8.9 mV (1.41%) at its power,         Derived from
-                                            11.1 mV (1.76%) at 1.25 times        run 05
-Power, dense func and shift                 39.2 mW and 9.9 mW, estimates        Run 05 sign-off
-Scan chain length                           542 to 548 flops                     Run 05 chain check
+Setup slack, func, SS                       +26.3 ps                             Run 06 sign-off
+Setup slack, shift and capture, SS          +2.39 ns                             Run 06 sign-off
+Hold slack, func, FF                        +9.6 ps                              Run 06 sign-off
+Hold slack, shift and capture, FF           +2.9 ps                              Run 06 sign-off
+Clock skew, worst group, SS                 32.7 ps of the 80 ps allowed         Run 06 targets
+Static drop, dense slices in func           0.98% (6.16 mV) per rail, estimate   Run 06 sign-off
+Static drop, random-data shift              0.57% (3.57 mV) per rail, estimate   Run 06 sign-off
+Drop left for the chip, dense workload      8.96 mV (1.42%) at its power,        Derived from
+                                            11.2 mV (1.78%) at 1.25 times        run 06
+Power, dense func and shift                 39.0 mW and 9.8 mW, estimates        Run 06 sign-off
+Scan chain length                           542 to 548 flops                     Run 06 chain check
 Test clock cycles for a full load           2,192 (10.96 us at 200 MHz)          Derived from
-                                                                                 run 05
+                                                                                 run 06
 =========================================== ==================================== ==================
 
-Clock insertion delay from the clock port to the flop clock pins, run 05:
+Clock insertion delay from the clock port to the flop clock pins, run 06:
 
 ============ =============== ============= =================== ============= ===================
 Clock        Mode            Mean at SS    Range at SS         Mean at FF    Range at FF
 ============ =============== ============= =================== ============= ===================
-``clk``      func            402.7 ps      388.9 to 450.9 ps   213.1 ps      202.2 to 232.1 ps
-``cfg_clk``  func            283.9 ps      283.1 to 284.7 ps   154.0 ps      152.7 to 155.7 ps
-``test_clk`` shift, capture  435.7 ps      422.0 to 484.0 ps   228.9 ps      218.1 to 247.9 ps
+``clk``      func            402.3 ps      389.1 to 419.6 ps   213.1 ps      201.8 to 224.5 ps
+``cfg_clk``  func            284.7 ps      283.8 to 285.6 ps   154.5 ps      153.1 to 156.0 ps
+``test_clk`` shift, capture  437.0 ps      423.9 to 454.5 ps   230.0 ps      218.7 to 241.4 ps
 ============ =============== ============= =================== ============= ===================
