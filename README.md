@@ -27,7 +27,8 @@ sign-off configuration of the same commit, then `make views reports`
 (record in `runs/run06_release.rst`). It gave **SIGNOFF PASS** under
 `--release` in the dense `func` variant with nothing pending, the shift
 variant's power and IR passed, every one of the project's own checks
-passed, and every hand-off view and report was written. The RTL is frozen
+passed, and every hand-off view and report was written. CI (`make ci`)
+passed on a clean clone of the release commit. The RTL is frozen
 at commit `45177d9` with a 213.84 x 167.94 um die (35,912 um2). Figures
 come from run 06.
 
