@@ -1,0 +1,353 @@
+#!/usr/bin/env python3
+"""Mutant survivor proofs"""
+
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+JOBS = os.path.join(ROOT, "tests", "mutant_proofs", "survivors.json")
+PREFIXES = {"search": "dut.u_search.", "fetch": "dut.u_search.u_fetch.", "nearest": "dut.u_search.u_nearest."}
+
+# Cells and macros without a model here, and the register port on its own clock,
+# become boxes whose outputs are free inputs shared by both copies.
+BOXES = """(* blackbox *) module ICGx2_ASAP7_75t_R(input CLK, input ENA, input SE, output GCLK); endmodule
+(* blackbox *) module INVx1_ASAP7_75t_R(input A, output Y); endmodule
+(* blackbox *) module AO22x2_ASAP7_75t_R(input A1, input A2, input B1, input B2, output Y); endmodule
+(* blackbox *) module fakeram_256x128(output [127:0] rd_out, input [7:0] addr_in, input we_in,
+  input [127:0] wd_in, input clk, input ce_in); endmodule
+(* blackbox *) module fakeram_256x64(output [63:0] rd_out, input [7:0] addr_in, input we_in,
+  input [63:0] wd_in, input clk, input ce_in); endmodule
+(* blackbox *) module reg_port(input clk, input rst, input cfg_req, input cfg_write, input [5:0] cfg_addr,
+  input [31:0] cfg_wdata, output cfg_ack, output [31:0] cfg_rdata, output cfg_irq, output req_level,
+  output hold_write, output [5:0] hold_addr, output [31:0] hold_wdata, input ack_level,
+  input [31:0] read_data, input irq_level); endmodule
+"""
+BOX_CELLS = ["fakeram_256x64", "fakeram_256x128", "reg_port", "ICGx2_ASAP7_75t_R", "INVx1_ASAP7_75t_R",
+             "AO22x2_ASAP7_75t_R"]
+
+# Functional mode: test ports low, register port clock stopped behind its box.
+TOP = """module proof_top (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        geom_valid,
+  output logic        geom_ready,
+  input  logic [63:0] geom_data,
+  input  logic        res_valid,
+  output logic        res_ready,
+  input  logic [47:0] res_data,
+  output logic        out_valid,
+  input  logic        out_ready,
+  output logic [63:0] out_data,
+  output logic        cfg_ack,
+  output logic [31:0] cfg_rdata,
+  output logic        cfg_irq,
+  output logic [15:0] scan_out
+);
+  attr_decoder dut (
+    .clk(clk), .rst_n(rst_n),
+    .geom_valid(geom_valid), .geom_ready(geom_ready), .geom_data(geom_data),
+    .res_valid(res_valid), .res_ready(res_ready), .res_data(res_data),
+    .out_valid(out_valid), .out_ready(out_ready), .out_data(out_data),
+    .cfg_clk(1'b0), .cfg_rst_n(1'b1), .cfg_req(1'b0), .cfg_write(1'b0), .cfg_addr(6'd0), .cfg_wdata(32'd0),
+    .cfg_ack(cfg_ack), .cfg_rdata(cfg_rdata), .cfg_irq(cfg_irq),
+    .test_clk(1'b0), .test_mode(1'b0), .scan_en(1'b0), .scan_in(16'd0), .scan_out(scan_out)
+  );
+endmodule
+"""
+
+CHECKER_JOB = """input_paths: [inputs/gold.v, inputs/gate.v]
+verilog_design1_top: proof_top
+verilog_design2_top: proof_top
+fine_cells: both
+mode: reset
+clock: ['dut.u_clock_ctrl.group_clk[0]']
+reset: {{'dut.u_clock_ctrl.core_rst': 1}}
+reset_cycles: 2
+budget_wall_s: {budget}
+threads: {threads}
+report_json: report.json
+log_file: eqcheck.log
+"""
+
+
+def note(message):
+    print(message, flush=True)
+
+
+def run(command, cwd, log, timeout=None):
+    with open(os.path.join(cwd, log), "w") as handle:
+        try:
+            return subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT,
+                                  timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            return None
+
+
+def prefixed(text):
+    for key, value in PREFIXES.items():
+        text = text.replace("{%s}" % key, value)
+    return text
+
+
+def escape(name):
+    return "\\" + name + " "
+
+
+def selection(name):
+    return name.replace("$", "\\$").replace("[", "\\[").replace("]", "\\]")
+
+
+# Elaborate one copy with everything outside the scope boxed
+def elaborate(job, work, copy, files):
+    sources = " ".join("%s/%s" % (copy, os.path.basename(f)) for f in files)
+    read = "read_slang --keep-hierarchy --ignore-assertions --top proof_top boxes.sv %s proof_top.sv" % sources
+    listing = subprocess.run(["yosys", "-p", read + "; hierarchy -top proof_top; ls"], cwd=work,
+                             capture_output=True, text=True)
+    modules = [line.strip() for line in listing.stdout.splitlines()
+               if re.fullmatch(r"\s+[A-Za-z_0-9]+\$proof_top\.\S+", line)]
+    if listing.returncode != 0 or not modules:
+        return None
+
+    keep = job["scope"]
+    cut = job.get("cut", [])
+    boxed = []
+    for module in modules:
+        instance = module.split("$proof_top.", 1)[1]
+        inside = any(instance == k or instance.startswith(k + ".") for k in keep)
+        above = any(k.startswith(instance + ".") for k in keep)
+        removed = any(instance.startswith(k) for k in cut)
+        if removed or not (inside or above):
+            boxed.append(module)
+
+    script = [read, "hierarchy -top proof_top"]
+    script += ["blackbox %s" % selection(m) for m in boxed]
+    script += ["hierarchy -top proof_top", "proc", "flatten"]
+    script.append("expose -evert " + " ".join("t:" + selection(m) for m in boxed + BOX_CELLS))
+    script += ["opt_clean", "rename proof_top %s" % copy, "write_rtlil %s.il" % copy]
+    if "relation" in job:
+        script += ["memory", "opt_clean", "expose -dff w:dut.*", "opt_clean", "write_rtlil %s_registers.il" % copy]
+    with open(os.path.join(work, copy + ".ys"), "w") as handle:
+        handle.write("\n".join(script) + "\n")
+    if run(["yosys", "-q", "-s", copy + ".ys"], work, copy + ".log") != 0:
+        return None
+    return len(boxed)
+
+
+def ports(path, module):
+    result = {}
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r"module \\(\S+)", line)
+            if found:
+                current = found.group(1)
+            found = re.match(r"\s*wire (?:width (\d+) )?(input|output) \d+ \\(\S+)", line)
+            if found and current == module:
+                result[found.group(3)] = (found.group(2), int(found.group(1) or 1))
+    return result
+
+
+# Miter of both copies: box outputs shared (some only under a condition), box
+# inputs and ports compared (some only under a condition), plus the relation
+def miter(job, work, with_relation):
+    def expand(text):
+        text = prefixed(text)
+        text = re.sub(r"G\(([^)]*)\)", lambda m: escape("g_" + m.group(1)), text)
+        return re.sub(r"H\(([^)]*)\)", lambda m: escape("h_" + m.group(1)), text)
+
+    compare_when = {}
+    share_when = {}
+    for rule in job.get("conditions", []):
+        box = rule["box"]
+        when = re.sub(r"\b([a-z_][a-z_0-9]*)\b", lambda m: escape("g_" + box + "." + m.group(1)), rule["when"])
+        for pin in rule.get("compare", []):
+            compare_when[box + "." + pin] = when
+        for pin in rule.get("share", []):
+            share_when[box + "." + pin] = when
+    relation = job.get("relation", {}) if with_relation else {}
+    skip = set(prefixed(name) for name in relation.get("skip", []))
+
+    wires = []
+    gold = []
+    gate = []
+    checks = []
+    suffix = "_registers" if with_relation else ""
+    for name, (direction, width) in sorted(ports(os.path.join(work, "gold%s.il" % suffix), "gold").items()):
+        bits = "[%d:0] " % (width - 1) if width > 1 else ""
+        if direction == "input":
+            wires.append("  wire %s%s;" % (bits, escape("s_" + name)))
+            wires.append("  wire %s%s = %s;" % (bits, escape("g_" + name), escape("s_" + name)))
+            if name in share_when:
+                for side, alone, target in (("a_", "gi_", gold), ("b_", "hi_", gate)):
+                    wires.append("  wire %s%s;" % (bits, escape(side + name)))
+                    wires.append("  wire %s%s = %s ? %s : %s;" % (bits, escape(alone + name), share_when[name],
+                                                                 escape("s_" + name), escape(side + name)))
+                    target.append("    .%s(%s)" % (escape(name), escape(alone + name)))
+            else:
+                gold.append("    .%s(%s)" % (escape(name), escape("s_" + name)))
+                gate.append("    .%s(%s)" % (escape(name), escape("s_" + name)))
+        else:
+            wires.append("  wire %s%s;" % (bits, escape("g_" + name)))
+            wires.append("  wire %s%s;" % (bits, escape("h_" + name)))
+            gold.append("    .%s(%s)" % (escape(name), escape("g_" + name)))
+            gate.append("    .%s(%s)" % (escape(name), escape("h_" + name)))
+            if name in skip:
+                continue
+            differ = "(%s != %s)" % (escape("g_" + name), escape("h_" + name))
+            if name in compare_when:
+                differ = "(%s && %s)" % (compare_when[name], differ)
+            checks.append(differ)
+    wires += ["  " + expand(text) for text in relation.get("define", [])]
+    checks += ["!(%s)" % expand(text) for text in relation.get("assert", [])]
+
+    lines = ["module miter_top (output trigger);"] + wires
+    lines.append("  gold u_gold (\n%s\n  );" % ",\n".join(gold))
+    lines.append("  gate u_gate (\n%s\n  );" % ",\n".join(gate))
+    lines.append("  assign trigger = %s;" % " ||\n    ".join(checks))
+    lines.append("endmodule")
+    with open(os.path.join(work, "miter_top.v"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    # Undriven miter inputs become free values before any optimization reads them.
+    with open(os.path.join(work, "miter.ys"), "w") as handle:
+        handle.write("read_rtlil gold%s.il\nread_rtlil -overwrite gate%s.il\nread_verilog -sv miter_top.v\n"
+                     "hierarchy -top miter_top\nflatten\nsetundef -anyseq -undriven\nmemory\nopt -fast\n"
+                     "formalff -clk2ff\nsetundef -init -zero\nopt_clean\nwrite_rtlil miter.il\n" % (suffix, suffix))
+    return run(["yosys", "-q", "-s", "miter.ys"], work, "miter.log") == 0
+
+
+# Proof by one-step induction from a start of zeros
+def induction(work, timeout):
+    with open(os.path.join(work, "induction.ys"), "w") as handle:
+        handle.write("read_rtlil miter.il\nsat -tempinduct -prove trigger 0 -set-init-zero -maxsteps 1\n")
+    code = run(["yosys", "-q", "-l", "induction.log", "-s", "induction.ys"], work, "induction.out", timeout)
+    if code is None:
+        return "undecided", "no answer in %d s" % timeout
+    text = open(os.path.join(work, "induction.log")).read()
+    if "Induction step proven: SUCCESS!" in text:
+        return "proved", "base case and induction step of length 1 proven"
+    if "Base case for induction length 1 proven." in text:
+        return "undecided", "the relation is not inductive in one step"
+    return "refuted", "the base case fails"
+
+
+# Search for a trace that shows a difference
+def trace(work, timeout):
+    with open(os.path.join(work, "trace.ys"), "w") as handle:
+        handle.write("read_rtlil miter.il\ntechmap\nopt -fast\nabc -g AND\nopt_clean\n"
+                     "write_aiger -zinit miter.aig\n")
+    if run(["yosys", "-q", "-s", "trace.ys"], work, "trace.log") != 0:
+        return "undecided", "no AIGER file"
+    code = run(["yosys-abc", "-c", "read_aiger miter.aig; bmc3 -F 40"], work, "bmc.log", timeout)
+    text = open(os.path.join(work, "bmc.log")).read()
+    found = re.search(r"asserted in frame (\d+)", text)
+    if found:
+        return "refuted", "outputs differ at cycle %s" % found.group(1)
+    return "undecided", "no difference within 40 cycles" if code is not None else "no answer in %d s" % timeout
+
+
+# Proof by the equivalence checker on fine-grained netlists of both copies
+def checker(work, threads, budget):
+    for copy in ("gold", "gate"):
+        with open(os.path.join(work, "fine_%s.ys" % copy), "w") as handle:
+            handle.write("read_rtlil %s.il\nhierarchy -top %s\nmemory\nopt\ntechmap\nopt -fast\nsetundef -zero\n"
+                         "rename %s proof_top\nwrite_verilog -noattr -noexpr check/inputs/%s.v\n"
+                         % (copy, copy, copy, copy))
+    os.makedirs(os.path.join(work, "check", "inputs"))
+    for copy in ("gold", "gate"):
+        if run(["yosys", "-q", "-s", "fine_%s.ys" % copy], work, "fine_%s.log" % copy) != 0:
+            return "undecided", "no netlist of %s" % copy
+    folder = os.path.join(work, "check")
+    with open(os.path.join(folder, "job.yaml"), "w") as handle:
+        handle.write(CHECKER_JOB.format(budget=budget, threads=threads))
+    code = run(["eqcheck", "--config", "job.yaml"], folder, "eqcheck.out", budget + 120)
+    verdict = [line[line.index("Verdict"):].strip() for line in open(os.path.join(folder, "eqcheck.out"))
+               if "Verdict" in line]
+    summary = verdict[-1][:160] if verdict else "no verdict"
+    if code == 0:
+        return "proved", summary
+    if code == 1:
+        return "refuted", summary
+    return "undecided", summary
+
+
+def prove(job, out, threads, budget):
+    work = os.path.join(out, job["name"])
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(work)
+
+    # copies of the RTL, one of them changed
+    for copy in ("gold", "gate"):
+        shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(work, copy))
+    path = os.path.join(work, "gate", job["file"])
+    text = open(path).read()
+    if text.count(job["old"]) != 1:
+        return "error", "the text to change is not found once in %s" % job["file"]
+    with open(path, "w") as handle:
+        handle.write(text.replace(job["old"], job["new"]))
+    with open(os.path.join(work, "boxes.sv"), "w") as handle:
+        handle.write(BOXES)
+    with open(os.path.join(work, "proof_top.sv"), "w") as handle:
+        handle.write(TOP)
+
+    # both copies with the same boxes
+    design = json.load(open(os.path.join(ROOT, "design.json")))
+    files = [f for f in design["files"] if not f.endswith("reg_port.sv")]
+    for copy in ("gold", "gate"):
+        boxed = elaborate(job, work, copy, files)
+        if boxed is None:
+            return "error", "%s does not elaborate (see %s.log)" % (copy, copy)
+    note("  %s: %d instances boxed, scope %s" % (job["name"], boxed, ", ".join(job["scope"])))
+
+    if job["engine"] == "checker":
+        return checker(work, threads, budget)
+    # A control must also escape the survivor's relation before its trace is sought.
+    if "relation" in job:
+        if not miter(job, work, True):
+            return "error", "no miter (see miter.log)"
+        outcome, detail = induction(work, budget)
+        if job["expect"] == "proved" or outcome == "proved":
+            return outcome, detail
+        note("  %s: not proved with the relation (%s)" % (job["name"], detail))
+    if not miter(job, work, False):
+        return "error", "no miter (see miter.log)"
+    return trace(work, budget)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Prove mutant survivors equivalent, and refute their controls.")
+    parser.add_argument("names", nargs="*", help="jobs to run (default: all)")
+    parser.add_argument("--out", default=os.path.join(ROOT, "build", "mutant_proofs"))
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--budget", type=int, default=1200, help="seconds for each proof")
+    arguments = parser.parse_args()
+
+    jobs = json.load(open(JOBS))["jobs"]
+    unknown = [name for name in arguments.names if name not in [job["name"] for job in jobs]]
+    if unknown:
+        note("FAIL: unknown jobs %s" % ", ".join(unknown))
+        return 1
+    selected = [job for job in jobs if not arguments.names or job["name"] in arguments.names]
+    out = os.path.realpath(arguments.out)
+    os.makedirs(out, exist_ok=True)
+
+    failures = 0
+    for job in selected:
+        note("job %s: %s, expected %s" % (job["name"], job["survivor"], job["expect"]))
+        start = time.time()
+        outcome, detail = prove(job, out, arguments.threads, arguments.budget)
+        verdict = "PASS" if outcome == job["expect"] else "FAIL"
+        failures += verdict == "FAIL"
+        note("%s: %s %s after %.0f s: %s" % (verdict, job["name"], outcome, time.time() - start, detail))
+    note("mutant proofs: %d of %d jobs as expected" % (len(selected) - failures, len(selected)))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
