@@ -47,31 +47,86 @@ Coverage and mutants
 Sign-off's coverage check gave 100% of the RTL's lines (921) and branches
 (518). Its mutant check, with the default draw, caught 26 of 30 mutants
 over all modules (bar 26) and 18 of 20 in control logic (bar 14). The six
-survivors were each worked through by hand, and none can change a port's
-value under any input. This rests on that reasoning, not on a proof, since
-the tool's proof gave no verdict for them.
+survivors cannot change any port under any input, so no bench case can
+catch them. The check's own proof gave no verdict for them.
+
+``python3 tools/mutant_proofs.py`` settles what a formal proof could settle.
+For each job it copies the RTL, makes the survivor's change in one copy,
+boxes every unit outside the job's scope, and compares the two copies in
+functional mode. A box's outputs are free values, the same in both copies,
+and its inputs are compared, so a proof in a small scope holds for the
+whole block. Each proof has a control job, a change in the same place that
+does change a port, and the run passes only when every proof is proved and
+every control is refuted. The six jobs take about five minutes.
+
+================================= ======================================
+Job                               Claim
+================================= ======================================
+``color_store_loop_half``         Equivalence checker: predictor and
+                                  color store equal from a reset held two
+                                  cycles, with all other units free
+``search_first_delay``,           Induction of length 1 from a start of
+``nearest_first1``                zeros over a written relation between
+                                  the copies: neighbor search without its
+                                  lanes and weight unit
+``*_control``                     Refuted: the checker finds a
+                                  difference, or the relation fails and
+                                  a trace shows outputs that differ
+================================= ======================================
+
+The two search jobs hold the weight unit to a rule. Its data inputs are
+compared only while ``in_valid`` is high, and its data outputs are shared
+only while ``out_valid`` is high, because both changes leave the kept set
+different until point 0's own first marker, and the weight unit loads it
+with ``in_valid`` low. The rule itself, that the weight unit
+passes on only data that entered with a valid flag, was not proved. The
+checker, a property search and an induction over a relation gave no answer
+within 20 to 40 minutes each, because the copies' data differ in the
+dividers and multipliers while invalid. Both survivors therefore remain
+argued, with the search's part proved.
 
 =========================================== =================================
-Survivor                                    Why no port can show it
+Survivor                                    Outcome
 =========================================== =================================
-``color_store``: neighbor 2 always from     Matters only below three
-its own slot                                neighbors (ranks 0 to 2). There
-                                            the slot holds rank 0's color,
-                                            already a neighbor, with weight 0.
-``neighbor_search``: ``first_delay_q``      Adds one early first marker
-resets to 1                                 before point 0, whose own marker
-                                            reloads the kept set.
-``nearest_three``: ``first1_q`` loses its   Loads junk into the kept set
-reset                                       before point 0's marker reloads
-                                            it.
-``lod_builder``: zero entry written to      Affects only the node entry of
-entry 3 instead of 1                        index ``N``, never read.
-``color_store``: ``loop_half_q`` loads      ``half_q`` is steady from three
-one cycle early                             cycles before a loop start.
-``fetch_unit``: history shifts on an        Empty slots occur only outside a
-empty slot                                  slice's points, and the history
+``color_store``: neighbor 2 always from     Argued. Only ranks 0 to 2 have
+its own slot                                fewer than three neighbors, and a
+                                            missing neighbor's rank reads as
+                                            0. At rank 2 the slot then holds
+                                            rank 0's color, one of the two
+                                            neighbors, with weight 0, and
+                                            index 3 is not taken. At rank 0
+                                            all weights are 0. A proof needs
+                                            the rule that ordering ends only
+                                            with the search empty, so the
+                                            whole core, which no proof
+                                            decided.
+``neighbor_search``: ``first_delay_q``      Argued, search part proved
+resets to 1                                 (``search_first_delay``). The
+                                            extra marker comes in the first
+                                            slot, before any point can, and
+                                            point 0's marker reloads the kept
+                                            set.
+``nearest_three``: ``first1_q`` loses its   Argued, search part proved
+reset                                       (``nearest_first1``). A marker
+                                            held across a reset reloads the
+                                            kept set before point 0's marker
+                                            reloads it again.
+``lod_builder``: zero entry written to      Argued. It changes only the node
+entry 3 instead of 1                        entry of index ``N``, which no
+                                            point reads before the next slice
+                                            rewrites it. A proof needs the
+                                            node memories' contents, which
+                                            the boxes leave free.
+``color_store``: ``loop_half_q`` loads on   Proved (``color_store_loop_half``).
+every cycle but a loop start                ``half_q`` is steady from three
+                                            cycles before a loop start.
+``fetch_unit``: history shifts on an        Argued. Empty slots occur only
+empty slot                                  before a slice's first point and
+                                            after its last, and the history
                                             valid bits shift only with
-                                            points.
+                                            points. A proof needs the same
+                                            rule on ordering as the first
+                                            survivor.
 =========================================== =================================
 
 The general draw passes at exactly its bar, so a new survivor under
