@@ -68,9 +68,11 @@ The hand-off views and reports are built, not committed:
 
 Still open: the narrowest hold, +2.9 ps at FF in shift and capture, is on
 the capture paths between group 0 and the register port tree, whose test
-clocks share no buffer (see the run record). Six mutant survivors are
-argued unobservable in [doc/verification.rst](doc/verification.rst), by
-reasoning and not by a proof. Sign-off's `rtl` check compares 623 of its
+clocks share no buffer (see the run record). Of the six mutant survivors in
+[doc/verification.rst](doc/verification.rst), `loop_half_q` is proved
+unobservable, the two reset survivors are proved at the neighbor search's
+boundary under one unproved rule of the weight unit, and three are argued
+by reasoning. Sign-off's `rtl` check compares 623 of its
 27,367 points on random cycles only, and the equivalence run treats the
 four group clocks as one in functional mode, as tools/README.rst explains.
 
