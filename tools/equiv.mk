@@ -109,3 +109,10 @@ equiv_fault_test: equiv
 	else \
 	  echo "FAIL: equiv_fault_test, eqcheck exit $$(cat $(EQUIV_FAULT_DIR)/exit) where 1 was expected"; exit 1; \
 	fi
+
+# Proofs of the mutant survivors, each with a control that must be refuted
+MUTANT_PROOF_THREADS ?= 4
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	$(PYTHON) $(PROJECT_ROOT)/tools/mutant_proofs.py --out $(BUILD)/mutant_proofs --threads $(MUTANT_PROOF_THREADS)

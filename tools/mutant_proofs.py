@@ -114,6 +114,19 @@ def elaborate(job, work, copy, files):
     if listing.returncode != 0 or not modules:
         return None
 
+    # A unit's lemma takes that instance alone, as the design elaborates it.
+    if "unit" in job:
+        found = [m for m in modules if m.split("$proof_top.", 1)[1] == job["unit"]]
+        if len(found) != 1:
+            return None
+        script = [read, "hierarchy -top proof_top", "hierarchy -top %s" % found[0], "proc", "flatten",
+                  "opt_clean", "rename %s %s" % (found[0], copy), "write_rtlil %s.il" % copy]
+        with open(os.path.join(work, copy + ".ys"), "w") as handle:
+            handle.write("\n".join(script) + "\n")
+        if run(["yosys", "-q", "-s", copy + ".ys"], work, copy + ".log") != 0:
+            return None
+        return 0
+
     keep = job["scope"]
     cut = job.get("cut", [])
     boxed = []
@@ -222,6 +235,93 @@ def miter(job, work, with_relation):
     return run(["yosys", "-q", "-s", "miter.ys"], work, "miter.log") == 0
 
 
+# A unit's own model in which every value carries a mask of undefined bits
+def undefined_model(work):
+    with open(os.path.join(work, "undefined.ys"), "w") as handle:
+        handle.write("read_rtlil gold.il\nhierarchy -top gold\nproc\nmemory\nopt_clean\nsetundef -init -zero\n"
+                     "formalff -clk2ff\nxprop -split-ports -split-public -required\nopt_clean\n"
+                     "write_rtlil undefined.il\n")
+    return run(["yosys", "-q", "-s", "undefined.ys"], work, "undefined.log") == 0
+
+
+def wires(path, module):
+    result = {}
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r"module \\(\S+)", line)
+            if found:
+                current = found.group(1)
+            found = re.match(r"\s*wire (?:width (\d+) )?(?:(?:input|output) \d+ )?\\(\S+)$", line.rstrip())
+            if found and current == module:
+                result[found.group(2)] = int(found.group(1) or 1)
+    return result
+
+
+# Property on the masks: listed inputs undefined under a condition, listed
+# outputs defined under a condition, plus the relation on the registers' masks
+def undefined_miter(job, work, with_relation):
+    signals = wires(os.path.join(work, "undefined.il"), "gold")
+    interface = ports(os.path.join(work, "undefined.il"), "gold")
+    undefined = job["undefined_inputs"]
+    defined = job["defined_outputs"]
+    used = set()
+
+    def expand(text):
+        def value(match):
+            name = "%s_%s" % (prefixed(match.group(2)), "x" if match.group(1) == "X" else "d")
+            used.add(name)
+            return escape("p_" + name)
+        return re.sub(r"\b([XD])\(([^)]*)\)", value, text)
+
+    def pins(text):
+        return re.sub(r"\b([a-z_][a-z_0-9]*)\b", lambda m: escape("o_" + m.group(1) + "_d"), text)
+
+    checks = []
+    if with_relation:
+        checks += ["!(%s)" % expand(text) for text in job["relation"]["assert"]]
+    for pin in defined["pins"]:
+        checks.append("(%s && %s != 0)" % (pins(defined["when"]), escape("o_" + pin + "_x")))
+    missing = [name for name in used if name not in signals]
+    if missing:
+        note("  no such registers: %s" % ", ".join(sorted(missing)))
+        return False
+
+    def bits(width):
+        return "[%d:0] " % (width - 1) if width > 1 else ""
+
+    names = sorted(p[:-2] for p, (direction, _) in interface.items() if direction == "input" and p.endswith("_d"))
+    lines = ["module miter_top (%s, output trigger);" % ", ".join(
+        "input %s%s" % (bits(interface[n + "_d"][1]), n) for n in names)]
+    connections = []
+    for name, (direction, width) in sorted(interface.items()):
+        base = name[:-2]
+        if direction == "output":
+            lines.append("  wire %s%s;" % (bits(width), escape("o_" + name)))
+            connections.append(".%s(%s)" % (escape(name), escape("o_" + name)))
+        elif name.endswith("_d"):
+            connections.append(".%s(%s)" % (escape(name), base))
+        elif base in undefined["pins"]:
+            connections.append(".%s({%d{%s}})" % (escape(name), width, undefined["when"]))
+        else:
+            connections.append(".%s(%d'd0)" % (escape(name), width))
+    for name in sorted(used):
+        lines.append("  wire %s%s;" % (bits(signals[name]), escape("p_" + name)))
+        connections.append(".%s(%s)" % (escape(name), escape("p_" + name)))
+    lines.append("  gold u_gold (\n    %s\n  );" % ",\n    ".join(connections))
+    lines.append("  assign trigger = %s;" % " ||\n    ".join(checks))
+    lines.append("endmodule")
+    with open(os.path.join(work, "miter_top.v"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    exposed = " ".join("w:" + selection(name) for name in sorted(used))
+    with open(os.path.join(work, "miter.ys"), "w") as handle:
+        handle.write("read_rtlil undefined.il\n%sread_verilog -sv miter_top.v\nhierarchy -top miter_top\n"
+                     "flatten\nopt -fast\nopt_clean\nwrite_rtlil miter.il\n"
+                     % ("expose %s\n" % exposed if exposed else ""))
+    return run(["yosys", "-q", "-s", "miter.ys"], work, "miter.log") == 0
+
+
 # Proof by one-step induction from a start of zeros
 def induction(work, timeout):
     with open(os.path.join(work, "induction.ys"), "w") as handle:
@@ -238,7 +338,7 @@ def induction(work, timeout):
 
 
 # Search for a trace that shows a difference
-def trace(work, timeout):
+def trace(work, timeout, finding="outputs differ"):
     with open(os.path.join(work, "trace.ys"), "w") as handle:
         handle.write("read_rtlil miter.il\ntechmap\nopt -fast\nabc -g AND\nopt_clean\n"
                      "write_aiger -zinit miter.aig\n")
@@ -248,7 +348,7 @@ def trace(work, timeout):
     text = open(os.path.join(work, "bmc.log")).read()
     found = re.search(r"asserted in frame (\d+)", text)
     if found:
-        return "refuted", "outputs differ at cycle %s" % found.group(1)
+        return "refuted", "%s at cycle %s" % (finding, found.group(1))
     return "undecided", "no difference within 40 cycles" if code is not None else "no answer in %d s" % timeout
 
 
@@ -285,12 +385,15 @@ def prove(job, out, threads, budget):
     # copies of the RTL, one of them changed
     for copy in ("gold", "gate"):
         shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(work, copy))
-    path = os.path.join(work, "gate", job["file"])
-    text = open(path).read()
-    if text.count(job["old"]) != 1:
-        return "error", "the text to change is not found once in %s" % job["file"]
-    with open(path, "w") as handle:
-        handle.write(text.replace(job["old"], job["new"]))
+    # A lemma compares the design with itself, and its control changes both copies.
+    changed = ("gold", "gate") if job.get("both") else ("gate",)
+    for copy in changed if "file" in job else ():
+        path = os.path.join(work, copy, job["file"])
+        text = open(path).read()
+        if text.count(job["old"]) != 1:
+            return "error", "the text to change is not found once in %s" % job["file"]
+        with open(path, "w") as handle:
+            handle.write(text.replace(job["old"], job["new"]))
     with open(os.path.join(work, "boxes.sv"), "w") as handle:
         handle.write(BOXES)
     with open(os.path.join(work, "proof_top.sv"), "w") as handle:
@@ -303,10 +406,22 @@ def prove(job, out, threads, budget):
         boxed = elaborate(job, work, copy, files)
         if boxed is None:
             return "error", "%s does not elaborate (see %s.log)" % (copy, copy)
-    note("  %s: %d instances boxed, scope %s" % (job["name"], boxed, ", ".join(job["scope"])))
+    note("  %s: %d instances boxed, scope %s" % (job["name"], boxed, ", ".join(job.get("scope", [job.get("unit")]))))
 
     if job["engine"] == "checker":
         return checker(work, threads, budget)
+    if job["engine"] == "undefined":
+        if not undefined_model(work):
+            return "error", "no model with undefined values (see undefined.log)"
+        if not undefined_miter(job, work, True):
+            return "error", "no property (see miter.log)"
+        outcome, detail = induction(work, budget)
+        if job["expect"] == "proved" or outcome == "proved":
+            return outcome, detail
+        note("  %s: not proved with the relation (%s)" % (job["name"], detail))
+        if not undefined_miter(job, work, False):
+            return "error", "no property (see miter.log)"
+        return trace(work, budget, "a listed output is undefined under its condition")
     # A control must also escape the survivor's relation before its trace is sought.
     if "relation" in job:
         if not miter(job, work, True):
