@@ -50,14 +50,14 @@ over all modules (bar 26) and 18 of 20 in control logic (bar 14). The six
 survivors cannot change any port under any input, so no bench case can
 catch them. The check's own proof gave no verdict for them.
 
-``python3 tools/mutant_proofs.py`` settles what a formal proof could settle.
-For each job it copies the RTL, makes the survivor's change in one copy,
-boxes every unit outside the job's scope, and compares the two copies in
-functional mode. A box's outputs are free values, the same in both copies,
-and its inputs are compared, so a proof in a small scope holds for the
-whole block. Each proof has a control job, a change in the same place that
-does change a port, and the run passes only when every proof is proved and
-every control is refuted. The six jobs take about five minutes.
+``make mutant-proofs`` settles what a formal proof could settle. For each
+job it copies the RTL, makes the survivor's change in one copy, boxes every
+unit outside the job's scope, and compares the two copies in functional
+mode. A box's outputs are free values, the same in both copies, and its
+inputs are compared, so a proof in a small scope holds for the whole block.
+Each proof has a control job, a change in the same place that does change a
+port, and the run passes only when every proof is proved and every control
+is refuted. The eight jobs take about six minutes.
 
 ================================= ======================================
 Job                               Claim
@@ -69,21 +69,33 @@ Job                               Claim
 ``nearest_first1``                zeros over a written relation between
                                   the copies: neighbor search without its
                                   lanes and weight unit
+``weight_valid_rule``             Induction of length 1 on undefined
+                                  values: the weight unit alone, with its
+                                  data inputs undefined while
+                                  ``in_valid`` is low, gives a defined tag
+                                  and defined weights whenever
+                                  ``out_valid`` is high
 ``*_control``                     Refuted: the checker finds a
                                   difference, or the relation fails and
-                                  a trace shows outputs that differ
+                                  a trace shows outputs that differ (or,
+                                  for the weight unit, an output that is
+                                  undefined while ``out_valid`` is high)
 ================================= ======================================
 
 The two search jobs hold the weight unit to a rule. Its data inputs are
 compared only while ``in_valid`` is high, and its data outputs are shared
 only while ``out_valid`` is high, because both changes leave the kept set
 different until point 0's own first marker, and the weight unit loads it
-with ``in_valid`` low. The rule itself, that the weight unit
-passes on only data that entered with a valid flag, was not proved. The
-checker, a property search and an induction over a relation gave no answer
-within 20 to 40 minutes each, because the copies' data differ in the
-dividers and multipliers while invalid. Both survivors therefore remain
-argued, with the search's part proved.
+with ``in_valid`` low. ``weight_valid_rule`` proves that rule. Every bit in
+its model carries a second bit that marks it undefined, and a bit is marked
+defined only where no undefined input can change it. So a tag and weights that are defined while ``out_valid`` is high are the
+same for any data given while ``in_valid`` was low, which is what the search
+jobs assume. The relation states, for each of the seven stages, that its
+registers are defined while its valid flag is set, and that the products and
+the second weight are defined in the slot cycles in which they are read. The
+weight unit's outputs are registers, so the search jobs and the rule
+together prove both reset survivors. As a comparison of two copies, the
+rule got no answer from any solver on the machine (see tools/README.rst).
 
 =========================================== =================================
 Survivor                                    Outcome
@@ -100,14 +112,14 @@ its own slot                                fewer than three neighbors, and a
                                             with the search empty, so the
                                             whole core, which no proof
                                             decided.
-``neighbor_search``: ``first_delay_q``      Argued, search part proved
-resets to 1                                 (``search_first_delay``). The
+``neighbor_search``: ``first_delay_q``      Proved (``search_first_delay``
+resets to 1                                 with ``weight_valid_rule``). The
                                             extra marker comes in the first
                                             slot, before any point can, and
                                             point 0's marker reloads the kept
                                             set.
-``nearest_three``: ``first1_q`` loses its   Argued, search part proved
-reset                                       (``nearest_first1``). A marker
+``nearest_three``: ``first1_q`` loses its   Proved (``nearest_first1`` with
+reset                                       ``weight_valid_rule``). A marker
                                             held across a reset reloads the
                                             kept set before point 0's marker
                                             reloads it again.

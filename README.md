@@ -69,12 +69,12 @@ The hand-off views and reports are built, not committed:
 Still open: the narrowest hold, +2.9 ps at FF in shift and capture, is on
 the capture paths between group 0 and the register port tree, whose test
 clocks share no buffer (see the run record). Of the six mutant survivors in
-[doc/verification.rst](doc/verification.rst), `loop_half_q` is proved
-unobservable, the two reset survivors are proved at the neighbor search's
-boundary under one unproved rule of the weight unit, and three are argued
-by reasoning. Sign-off's `rtl` check compares 623 of its
-27,367 points on random cycles only, and the equivalence run treats the
-four group clocks as one in functional mode, as tools/README.rst explains.
+[doc/verification.rst](doc/verification.rst), three are proved unobservable
+(`loop_half_q`, and the two reset survivors together with the weight unit's
+valid rule, `make mutant-proofs`), and three are argued by reasoning.
+Sign-off's `rtl` check compares 623 of its 27,367 points on random cycles
+only, and the equivalence run treats the four group clocks as one in
+functional mode, as tools/README.rst explains.
 
 ## Use
 
@@ -87,6 +87,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 |---|---|
 | `make ci` | The test command: model tests, sign-off's lock, design, bench, coverage and mutants, the flow through global placement with its checks, the chain check, equivalence, and `signoff run --early` |
 | `make bench` | Every bench run in Verilator; `make bench-4state` in the four-state simulator |
+| `make mutant-proofs` | Proofs that three mutant survivors change no port, each with a control that must be refuted (about six minutes) |
 | `make cases` | Writes the bench's cases from the reference model |
 | `make layout` | Synthesis to the routed, ECO-checked GDS in `build/flow/final.gds` |
 | `make views` | Hand-off views: GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, scan chains |
