@@ -152,7 +152,8 @@ def elaborate(job, work, copy, files):
     return len(boxed)
 
 
-def ports(path, module):
+# Wires of a module: direction (None inside) and width
+def wires(path, module):
     result = {}
     current = None
     with open(path) as handle:
@@ -160,10 +161,14 @@ def ports(path, module):
             found = re.match(r"module \\(\S+)", line)
             if found:
                 current = found.group(1)
-            found = re.match(r"\s*wire (?:width (\d+) )?(input|output) \d+ \\(\S+)", line)
+            found = re.match(r"\s*wire (?:width (\d+) )?(?:(input|output) \d+ )?\\(\S+)$", line.rstrip())
             if found and current == module:
                 result[found.group(3)] = (found.group(2), int(found.group(1) or 1))
     return result
+
+
+def ports(path, module):
+    return {name: value for name, value in wires(path, module).items() if value[0]}
 
 
 # Miter of both copies: box outputs shared (some only under a condition), box
@@ -244,24 +249,10 @@ def undefined_model(work):
     return run(["yosys", "-q", "-s", "undefined.ys"], work, "undefined.log") == 0
 
 
-def wires(path, module):
-    result = {}
-    current = None
-    with open(path) as handle:
-        for line in handle:
-            found = re.match(r"module \\(\S+)", line)
-            if found:
-                current = found.group(1)
-            found = re.match(r"\s*wire (?:width (\d+) )?(?:(?:input|output) \d+ )?\\(\S+)$", line.rstrip())
-            if found and current == module:
-                result[found.group(2)] = int(found.group(1) or 1)
-    return result
-
-
 # Property on the masks: listed inputs undefined under a condition, listed
 # outputs defined under a condition, plus the relation on the registers' masks
 def undefined_miter(job, work, with_relation):
-    signals = wires(os.path.join(work, "undefined.il"), "gold")
+    signals = {name: width for name, (_, width) in wires(os.path.join(work, "undefined.il"), "gold").items()}
     interface = ports(os.path.join(work, "undefined.il"), "gold")
     undefined = job["undefined_inputs"]
     defined = job["defined_outputs"]
