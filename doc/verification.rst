@@ -138,7 +138,12 @@ empty slot                                  before a slice's first point and
                                             valid bits shift only with
                                             points. A proof needs the same
                                             rule on ordering as the first
-                                            survivor.
+                                            survivor. ABC ``pdr``, given the
+                                            fetch unit's part of it (its
+                                            pipeline is empty at
+                                            ``order_done``) on the whole core
+                                            with the memories free, gave no
+                                            answer in 28 minutes.
 =========================================== =================================
 
 The general draw passes at exactly its bar, so a new survivor under
