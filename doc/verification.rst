@@ -51,7 +51,7 @@ survivors cannot change any port under any input, so no bench case can
 catch them. The check's own proof gave no verdict for them.
 
 ``make mutant-proofs`` settles what a formal proof could settle. For each
-job it copies the RTL, makes the survivor's change in one copy, boxes every
+survivor it copies the RTL, makes the survivor's change in one copy, boxes every
 unit outside the job's scope, and compares the two copies in functional
 mode. A box's outputs are free values, the same in both copies, and its
 inputs are compared, so a proof in a small scope holds for the whole block.
@@ -88,9 +88,9 @@ only while ``out_valid`` is high, because both changes leave the kept set
 different until point 0's own first marker, and the weight unit loads it
 with ``in_valid`` low. ``weight_valid_rule`` proves that rule. Every bit in
 its model carries a second bit that marks it undefined, and a bit is marked
-defined only where no undefined input can change it. So a tag and weights that are defined while ``out_valid`` is high are the
-same for any data given while ``in_valid`` was low, which is what the search
-jobs assume. The relation states, for each of the seven stages, that its
+defined only where no undefined input can change it. So a tag and weights
+that are defined while ``out_valid`` is high are the same for any data given
+while ``in_valid`` was low, which is what the search jobs assume. The relation states, for each of the seven stages, that its
 registers are defined while its valid flag is set, and that the products and
 the second weight are defined in the slot cycles in which they are read. The
 weight unit's outputs are registers, so the search jobs and the rule
