@@ -2,7 +2,21 @@
 
 PYTHON ?= python3
 BUILD ?= build
-SIGNOFF_CONFIG := signoff/attr_decoder.toml
+
+# Speed grade of the sign-off and the bench: LPDDR5X-8000 or LPDDR5X-8533.
+# Both grades sign off the one layout, which is built for the 8533 grade.
+GRADES = 8000 8533
+GRADE ?= 8000
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is $(GRADE), and must be one of $(GRADES))
+endif
+CORE_PERIOD_NS_8000 = 1.0
+CORE_PERIOD_NS_8533 = 0.9375
+SIGNOFF_NAME_8000 = attr_decoder
+SIGNOFF_NAME_8533 = attr_decoder_8533
+SIGNOFF_NAME = $(SIGNOFF_NAME_$(GRADE))
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+BENCH_PERIOD_NS = $(CORE_PERIOD_NS_$(GRADE))
 
 .PHONY: all cases model-test bench ci signoff signoff_run own_checks clean
 
@@ -28,8 +42,9 @@ include tools/equiv.mk
 ci:
 	./scripts/ci.sh
 
-# Whole sign-off from a clean checkout: layout, both power variants, own scripts.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
+# Whole sign-off of one grade from a clean checkout: layout, both power variants,
+# own scripts. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that
+# moves the figures.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?=
 
@@ -37,8 +52,8 @@ SIGNOFF_ARGS ?=
 # fault of the sign-off run damages it.
 signoff: layout signoff_inputs $(SCAN_DIR)/routed.v
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) -D variant=shift --out $(BUILD)/signoff/attr_decoder-shift-ir --only power,ir
-	$(MAKE) --no-print-directory -k own_checks
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) -D variant=shift --out $(BUILD)/signoff/$(SIGNOFF_NAME)-shift-ir --only power,ir
+	$(MAKE) --no-print-directory -k own_checks GRADE=$(GRADE)
 
 own_checks: targets targets_test scan_check_routed scan_sim_routed bench-4state reset_xsim reset_xsim_netlist equiv
 

@@ -51,7 +51,7 @@
   "model": "model/attr_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/grade_8000.sdc", "constraints/func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

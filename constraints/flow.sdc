@@ -1,5 +1,7 @@
 # Implementation constraints, all modes at once
 
+# The layout is built for the faster speed grade, and the 8000 grade signs off the same layout
+source constraints/grade_8533.sdc
 source constraints/core_clocks.sdc
 source constraints/test_clock.sdc
 

@@ -10,10 +10,10 @@ set_output_delay {*}$port_clock -min 0 $register_outputs
 
 # The request level crosses into the core through a synchronizer, so the path is
 # bounded to one core period to keep its latency known, and hold does not apply.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # The acknowledge level and the read data return through a synchronizer on cfg_clk,
 # bounded and without hold for the same reason.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

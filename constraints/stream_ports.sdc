@@ -15,5 +15,5 @@ set_output_delay {*}$core_clock -min 0 $stream_outputs
 # bounded to one core period with no hold check. The zero delay on clk only names
 # its clock for the setup checks.
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n] -to [get_clocks clk]
 set_false_path -hold -from [get_ports rst_n] -to [get_clocks clk]

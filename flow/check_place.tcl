@@ -27,9 +27,13 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   }]
 }
 
-puts "Reading $::env(CHECK_SDC)"
-if {[catch {read_sdc $::env(CHECK_SDC)} message]} {
-  fail $message
+# The functional mode comes as the speed grade's file and the mode's file
+set mode_sdc [lindex $::env(CHECK_SDC) end]
+foreach file $::env(CHECK_SDC) {
+  puts "Reading $file"
+  if {[catch {read_sdc $file} message]} {
+    fail $message
+  }
 }
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename ::$command {}
@@ -39,9 +43,9 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 # Constraint completeness. The implementation constraints let the functional and
 # test clocks both reach every register through the muxes, so there the multiple
 # clock check is left out.
-set setup_report $::env(REPORTS_DIR)/[file rootname [file tail $::env(CHECK_SDC)]]_check_setup.txt
+set setup_report $::env(REPORTS_DIR)/[file rootname [file tail $mode_sdc]]_check_setup.txt
 set setup_checks {-no_clock -no_input_delay -no_output_delay -unconstrained_endpoints -loops -generated_clocks}
-if {[file tail $::env(CHECK_SDC)] ne "flow.sdc"} {
+if {[file tail $mode_sdc] ne "flow.sdc"} {
   lappend setup_checks -multiple_clock
 }
 check_setup -verbose {*}$setup_checks > $setup_report

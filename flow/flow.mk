@@ -145,22 +145,29 @@ FLOORPLAN_SETTINGS = --config $(PROJECT_ROOT)/flow/config.mk \
         $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
         $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram_256x64.lef
 
+# Constraints of each mode, the functional mode in both speed grades
+CHECK_MODES = flow func_8000 func_8533 shift capture
+CHECK_SDC_flow = constraints/flow.sdc
+CHECK_SDC_func_8000 = constraints/grade_8000.sdc constraints/func.sdc
+CHECK_SDC_func_8533 = constraints/grade_8533.sdc constraints/func.sdc
+CHECK_SDC_shift = constraints/shift.sdc
+CHECK_SDC_capture = constraints/capture.sdc
+
 # Checks of the globally placed design, for CI
 flow_check: $(FLOW_RESULTS)/3_3_place_gp.odb
-	@for mode in flow func shift capture; do \
-	  echo "Checking $$mode constraints at global placement"; \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_check_$$mode \
-	    CHECK_SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc CHECK_DB=3_3_place_gp.odb CHECK_LEGAL=0 \
-	    || { tail -30 $(FLOW_DIR)/logs/asap7/$(FLOW_DESIGN)/base/3_check_$$mode.log; exit 1; }; \
-	done
+	@$(foreach mode,$(CHECK_MODES), \
+	  echo "Checking $(mode) constraints at global placement"; \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_check_$(mode) \
+	    CHECK_SDC="$(addprefix $(PROJECT_ROOT)/,$(CHECK_SDC_$(mode)))" CHECK_DB=3_3_place_gp.odb CHECK_LEGAL=0 \
+	    || { tail -30 $(FLOW_DIR)/logs/asap7/$(FLOW_DESIGN)/base/3_check_$(mode).log; exit 1; };)
 	$(CHECK_FLOORPLAN) $(FLOW_RESULTS)/3_3_place_gp.def $(FLOORPLAN_SETTINGS)
 
 # Legality, timing at the slow corner in functional mode, and a picture
 place_report: $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_check_place \
-	  CHECK_SDC=$(PROJECT_ROOT)/constraints/func.sdc CHECK_DB=3_place.odb CHECK_LEGAL=1
+	  CHECK_SDC="$(addprefix $(PROJECT_ROOT)/,$(CHECK_SDC_func_8533))" CHECK_DB=3_place.odb CHECK_LEGAL=1
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_func \
-	  CHECK_SDC=$(PROJECT_ROOT)/constraints/func.sdc CHECK_DB=3_place.odb
+	  CHECK_SDC="$(addprefix $(PROJECT_ROOT)/,$(CHECK_SDC_func_8533))" CHECK_DB=3_place.odb
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=3_picture \
 	  PICTURE_DEF=$(FLOW_RESULTS)/3_5_place_dp.def PICTURE=$(FLOW_REPORTS)/3_place.png PICTURE_WIDTH=1200

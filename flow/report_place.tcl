@@ -4,11 +4,13 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/$::env(CHECK_DB)
-read_sdc $::env(CHECK_SDC)
+foreach file $::env(CHECK_SDC) {
+  read_sdc $file
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-set mode [file rootname [file tail $::env(CHECK_SDC)]]
+set mode [file rootname [file tail [lindex $::env(CHECK_SDC) end]]]
 set stem $::env(REPORTS_DIR)/3_place_$mode
 
 # Setup paths, ideal clocks

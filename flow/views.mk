@@ -1,7 +1,9 @@
 # Hand-off views
 
 VIEWS_DIR = $(PROJECT_ROOT)/build/views
-VIEW_MODES = func shift capture
+# The functional mode has a view for each speed grade, func for the 8000 grade
+# and func_8533 for the faster one. Shift and capture run on the test clock alone.
+VIEW_MODES = func func_8533 shift capture
 VIEW_CORNERS = ss ff
 VIEW_THREADS ?= 4
 VIEW_PIN_LAYER = M9
@@ -31,11 +33,20 @@ $(VIEWS_DIR)/model/environment.sdc $(VIEW_DESIGN)_board.sdc &: $(FLOW_SDC_FILES)
 	@echo "Board environment left to the integrator:"
 	@cat $(VIEW_DESIGN)_board.sdc
 
-$(VIEWS_DIR)/model/%.sdc: $(PROJECT_ROOT)/constraints/%.sdc $(VIEWS_DIR)/model/environment.sdc
-	@sed 's|^source constraints/environment.sdc$$|source $(VIEWS_DIR)/model/environment.sdc|' $< > $@.new
-	@grep -q '^source $(VIEWS_DIR)/model/environment.sdc$$' $@.new \
-	  || { echo "FAIL: $< does not source constraints/environment.sdc"; exit 1; }
-	@mv $@.new $@
+# Each mode's constraints without the board, the functional ones after their grade's period
+define model_sdc
+$(VIEWS_DIR)/model/$(1).sdc: $(PROJECT_ROOT)/constraints/$(2).sdc $(if $(3),$(PROJECT_ROOT)/constraints/grade_$(3).sdc) \
+    $(VIEWS_DIR)/model/environment.sdc
+	@{ $(if $(3),echo "source constraints/grade_$(3).sdc";) \
+	  sed 's|^source constraints/environment.sdc$$$$|source $(VIEWS_DIR)/model/environment.sdc|' $$<; } > $$@.new
+	@grep -q '^source $(VIEWS_DIR)/model/environment.sdc$$$$' $$@.new \
+	  || { echo "FAIL: $$< does not source constraints/environment.sdc"; exit 1; }
+	@mv $$@.new $$@
+endef
+$(eval $(call model_sdc,func,func,8000))
+$(eval $(call model_sdc,func_8533,func,8533))
+$(eval $(call model_sdc,shift,shift,))
+$(eval $(call model_sdc,capture,capture,))
 
 # Parasitics, one extraction a corner
 $(VIEW_DESIGN)_%.spef: $(FLOW_DIR)/final.gds $(VIEWS_SCRIPT)

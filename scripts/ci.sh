@@ -34,7 +34,8 @@ make --no-print-directory equiv
 make --no-print-directory equiv_fault_test
 
 # Judge constraints and taps on the placed design
-echo "== sign-off early"
+echo "== sign-off early, both speed grades"
 signoff run $config -j $threads --out build/signoff/ci_early --early $placed_def
+signoff run signoff/attr_decoder_8533.toml -j $threads --out build/signoff/ci_early_8533 --early $placed_def
 
 echo "CI PASS"

@@ -58,7 +58,10 @@ foreach macro {fakeram_256x128 fakeram_256x64} {
 read_def $def_file
 set block [ord::get_db_block]
 
-# Clocks as built, without derates
+# Clocks as built, without derates. The functional mode reads its speed grade first.
+if {$mode eq "func"} {
+  read_sdc constraints/grade_$::env(SKEW_GRADE).sdc
+}
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 set_timing_derate -early 1.0

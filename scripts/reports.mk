@@ -3,14 +3,14 @@
 REPORTS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PYTHON ?= python3
 PYTHON_EXE ?= python3
-REPORTS_DIR = build/reports
+REPORTS_DIR = build/reports/$(GRADE)
 REPORT_MODES = func shift capture
 REPORT_DEF = build/flow/final.def
-REPORT_SIGNOFF = build/signoff/attr_decoder-dense
+REPORT_SIGNOFF = build/signoff/$(SIGNOFF_NAME)-dense
 REPORT_SOURCES = signoff/bumps.toml
 
 # Workloads of the static drop: the dense slices in func, random-data shift
-IR_WORKLOADS = dense:attr_decoder-dense shift:attr_decoder-shift-ir
+IR_WORKLOADS = dense:$(SIGNOFF_NAME)-dense shift:$(SIGNOFF_NAME)-shift-ir
 
 .PHONY: reports
 

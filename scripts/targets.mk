@@ -27,12 +27,12 @@ FINAL_SPEF = $(TARGETS_DIR)/$(notdir $(FINAL_DEF:.def=.spef))
 CHECK_CELLS = $(PYTHON) $(TARGETS_ROOT)/scripts/check_cells.py
 BUMP_SOURCES = $(PYTHON) $(TARGETS_ROOT)/scripts/bump_sources.py
 EXTRACT_RUN = PLATFORM_DIR=$(TARGETS_PLATFORM) $(PNR_RUN) $(TARGETS_ROOT)/scripts/extract_parasitics.tcl
-SKEW_RUN = PLATFORM_DIR=$(TARGETS_PLATFORM) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) $(PNR_RUN) $(TARGETS_ROOT)/scripts/clock_skew.tcl
+SKEW_RUN = PLATFORM_DIR=$(TARGETS_PLATFORM) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) SKEW_GRADE=$(GRADE) $(PNR_RUN) $(TARGETS_ROOT)/scripts/clock_skew.tcl
 
 # The skew run prints many library notes, so only its figures are shown.
 SKEW_LINES = -e 'sinks' -e 'first ' -e 'FAIL' -e 'PASS' -e 'shifts with' -e 'outside the groups'
 
-.PHONY: signoff_inputs macro_libs bumps bumps_check bumps_update signoff_validate targets targets_test
+.PHONY: signoff_inputs macro_libs bumps bumps_check bumps_update signoff_validate targets targets_test setup_classes
 
 # Macro Liberty without power groups, read by sign-off
 KIT_MACRO_LIBS = $(TARGETS_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(TARGETS_PLATFORM)/lib/NLDM/fakeram_256x64.lib
@@ -56,15 +56,17 @@ bumps_update: bumps
 
 signoff_inputs: macro_libs bumps
 
-# Each power variant must read as a configuration
+# Each power variant of each grade must read as a configuration
 signoff_validate:
 	@mkdir -p $(TARGETS_DIR)
-	@cd $(TARGETS_ROOT) && for variant in $(SIGNOFF_VARIANTS); do \
-	  echo "Validating the $$variant variant"; \
-	  sed "s/^variant = .*/variant = \"$$variant\"/" signoff/attr_decoder.toml > $(TARGETS_DIR)/attr_decoder-$$variant.toml; \
-	  grep -q "^variant = \"$$variant\"" $(TARGETS_DIR)/attr_decoder-$$variant.toml \
-	    || { echo "FAIL: no variant entry in signoff/attr_decoder.toml"; exit 1; }; \
-	  signoff validate $(TARGETS_DIR)/attr_decoder-$$variant.toml || exit 1; \
+	@cd $(TARGETS_ROOT) && for name in attr_decoder attr_decoder_8533; do \
+	  for variant in $(SIGNOFF_VARIANTS); do \
+	    echo "Validating the $$variant variant of $$name"; \
+	    sed "s/^variant = .*/variant = \"$$variant\"/" signoff/$$name.toml > $(TARGETS_DIR)/$$name-$$variant.toml; \
+	    grep -q "^variant = \"$$variant\"" $(TARGETS_DIR)/$$name-$$variant.toml \
+	      || { echo "FAIL: no variant entry in signoff/$$name.toml"; exit 1; }; \
+	    signoff validate $(TARGETS_DIR)/$$name-$$variant.toml || exit 1; \
+	  done; \
 	done
 
 # Parasitics of the final layout
@@ -91,6 +93,18 @@ targets: $(FINAL_SPEF)
 	$(CHECK_CELLS) $(FINAL_DEF) --lef $(TARGET_LEFS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "Targets: FAIL"; exit 1; fi; \
 	echo "Targets: PASS"
+
+# Functional setup endpoints at SS under a bound, sorted by path class, for the run
+# records. The slow corner's wires come from the sign-off run of the grade, which
+# extracts them as its timing checks read them.
+SETUP_CLASS_SLACK_PS ?= 30
+SETUP_CLASS_SIGNOFF ?= build/signoff/$(SIGNOFF_NAME)-dense
+setup_classes:
+	@cd $(TARGETS_ROOT) && CLASS_DEF=$(FINAL_DEF) CLASS_PARASITICS=$(SETUP_CLASS_SIGNOFF)/parasitics/SS.spef CLASS_GRADE=$(GRADE) \
+	  CLASS_SLACK_PS=$(SETUP_CLASS_SLACK_PS) CLASS_REPORT=$(TARGETS_DIR)/setup_classes_$(GRADE).tsv \
+	  PLATFORM_DIR=$(TARGETS_PLATFORM) $(PNR_RUN) scripts/setup_classes.tcl > $(TARGETS_DIR)/setup_classes_$(GRADE).log 2>&1 \
+	  || { grep FAIL $(TARGETS_DIR)/setup_classes_$(GRADE).log || tail -20 $(TARGETS_DIR)/setup_classes_$(GRADE).log; exit 1; }
+	@sed -n '/^Worst setup slack/,$$p' $(TARGETS_DIR)/setup_classes_$(GRADE).log
 
 # Each check must fail on its bad input
 BAD_TARGETS_DIR = $(TARGETS_DIR)/bad_inputs

@@ -13,7 +13,6 @@ BENCH_SOURCES = $(BENCH_RTL) $(BENCH_MODELS) tb/attr_decoder_tb.sv
 FLOW_HOME ?= /opt/orfs/flow
 BENCH_CELLS ?= $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 BENCH_BINARY = $(BENCH_DIR)/obj/attr_decoder_tb
-BENCH_PERIOD_NS ?= 1.0
 
 # runs, as the sign-off bench list gives them
 BENCH_RUNS = workload chain random edge backpressure params core_reset cfg_reset shift

@@ -1,5 +1,6 @@
 # Functional constraints with the register port clock held low
 
+source constraints/grade_8533.sdc
 source constraints/func.sdc
 
 # The register port flops then have no clock
