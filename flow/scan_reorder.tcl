@@ -11,6 +11,11 @@
 set block [ord::get_db_block]
 set microns [$block getDefUnits]
 
+# Non-inverting buffers, which placement repair may also build from the delay cells
+proc reorder_is_buffer {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
 proc reorder_center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
@@ -30,7 +35,7 @@ proc reorder_next_flop {net} {
         if {[[$iterm getMTerm] getName] eq "SI"} {
           return $inst
         }
-        if {[string match BUF* [[$inst getMaster] getName]]} {
+        if {[reorder_is_buffer $inst]} {
           set output [[$inst findITerm Y] getNet]
           if {$output ne "NULL"} {
             lappend next $output
@@ -61,7 +66,7 @@ proc reorder_source {net} {
       return NULL
     }
     set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![reorder_is_buffer $inst]} {
       return $inst
     }
     set net [[$inst findITerm A] getNet]
@@ -72,7 +77,7 @@ proc reorder_source {net} {
 # The buffer that drives a net, if any
 proc reorder_source_buffer {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm isOutputSignal] && [reorder_is_buffer [$iterm getInst]]} {
       return [$iterm getInst]
     }
   }
@@ -97,7 +102,7 @@ proc reorder_drop_buffers {buffers} {
       incr dropped
       if {$input ne "NULL"} {
         foreach iterm [$input getITerms] {
-          if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          if {[$iterm isOutputSignal] && [reorder_is_buffer [$iterm getInst]]} {
             lappend next [$iterm getInst]
           }
         }
