@@ -18,4 +18,9 @@ set_disable_inferred_clock_gating [get_cells {u_clock_ctrl.u_core_mux.u_mux u_cl
 source constraints/environment.sdc
 source constraints/stream_ports.sdc
 source constraints/register_port.sdc
+
+# The functional budgets of the scan ports are read here too, so that hold repair
+# on the chain heads and tails keeps their functional setup. With only the test
+# budgets it padded scan_in paths past the 437.5 ps that func mode leaves them.
+source constraints/scan_ports.sdc
 source constraints/test_ports.sdc

@@ -13,9 +13,4 @@ source constraints/environment.sdc
 source constraints/stream_ports.sdc
 source constraints/register_port.sdc
 
-# Scan ports carry no data in functional operation, but stay timed on clk with
-# the stream budgets.
-set_input_delay {*}$core_clock -max 500 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 450 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+source constraints/scan_ports.sdc

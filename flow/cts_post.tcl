@@ -212,6 +212,12 @@ report_worst_slack -min -digits 1
 # where the clock wires' routes move every hold slack by a few picoseconds. So
 # hold is repaired once, on the routes, with the delay cells free again.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+
+# Lower thresholds on the late paths first, which repair would otherwise size up
+# at a cost in area. Cells under 20 ps step to LVT, and in later passes to SLVT,
+# with the SLVT share held under 20% of cells, well inside the 28% allowed.
+source [file join [file dirname [info script]] threshold_assign.tcl]
+lower_thresholds 20 20 3
 repair_timing_helper -setup
 detailed_placement
 check_placement -verbose

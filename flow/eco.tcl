@@ -63,6 +63,12 @@ extract_and_read $spef
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
+
+# Raise thresholds where slack is to spare, to give back leakage
+# A cell with over 60 ps of setup slack steps one flavor up, and steps back if
+# its slack then falls under 10 ps. A slower cell only adds hold slack.
+source [file join [file dirname [info script]] threshold_assign.tcl]
+raise_thresholds 60 10
 set before [violations]
 report_state before $before
 report_checks -path_delay max -group_path_count 5 -format end -digits 1

@@ -201,7 +201,7 @@ flow_check_test: $(FLOW_RESULTS)/3_3_place_gp.odb
 	@echo "Bad inputs: 5 failed as expected"
 
 # Clock tree, chains ordered by clock leaf, setup repair on the built tree
-CTS_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,config.mk cts_pre.tcl cts_post.tcl clock_trim.tcl scan_reorder.tcl)
+CTS_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,config.mk cts_pre.tcl cts_post.tcl clock_trim.tcl scan_reorder.tcl threshold_assign.tcl)
 
 $(STAMP_DIR)/cts.hash: $(FLOW_RESULTS)/3_place.odb FORCE
 	$(call content_stamp,$@,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC_FILES) $(CTS_SCRIPTS) $(PROJECT_ROOT)/tools/tools.mk,$(FLOW_THREADS))
@@ -243,7 +243,7 @@ ECO_RESULTS = $(FLOW_DIR)/results/asap7/$(FLOW_DESIGN)/eco
 ECO_LOGS = $(FLOW_DIR)/logs/asap7/$(FLOW_DESIGN)/eco
 
 $(STAMP_DIR)/eco.hash: $(FLOW_RESULTS)/6_final.gds FORCE
-	$(call content_stamp,$@,$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_SDC_FILES) $(PROJECT_ROOT)/flow/eco.tcl,$(FLOW_THREADS))
+	$(call content_stamp,$@,$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_SDC_FILES) $(PROJECT_ROOT)/flow/eco.tcl $(PROJECT_ROOT)/flow/threshold_assign.tcl,$(FLOW_THREADS))
 
 $(ECO_RESULTS)/6_final.gds: $(STAMP_DIR)/eco.hash
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
