@@ -214,10 +214,12 @@ report_worst_slack -min -digits 1
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 
 # Lower thresholds on the late paths first, which repair would otherwise size up
-# at a cost in area. Cells under 20 ps step to LVT, and in later passes to SLVT,
-# with the SLVT share held under 20% of cells, well inside the 28% allowed.
+# at a cost in area. A cell under 40 ps steps one flavor down (RVT to LVT, LVT
+# to SLVT) while the SLVT share stays under 20% of cells, well inside the 28%
+# allowed. With 20 ps, repair sized 2,829 cells up and the final utilization
+# was 54.52%; with 40 ps it sized 1,791 up and left 54.48%.
 source [file join [file dirname [info script]] threshold_assign.tcl]
-lower_thresholds 20 20 3
+lower_thresholds 40 20 3
 repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
