@@ -166,15 +166,40 @@ if {$mode eq "func"} {
     finish
   }
 
-  # A gate that shares a group gate's enable shifts with that group
+  # Trace an enable back through buffers to the net of its logic
+  proc enable_source {net} {
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return $net
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+
+  # A gate whose enable comes from a group gate's enable logic shifts with that group.
+  # Repair may put a buffer between the two enables.
+  set other_gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [lsearch [dict values $gates] $inst] < 0} {
+      set enable [[$inst findITerm ENA] getNet]
+      if {$enable ne "NULL"} {
+        lappend other_gates [list $inst [[enable_source $enable] getName]]
+      }
+    }
+  }
   foreach group [lsort [dict keys $gates]] {
     set gate [dict get $gates $group]
-    set enable [[$gate findITerm ENA] getNet]
+    set source [[enable_source [[$gate findITerm ENA] getNet]] getName]
     set roots [list [[$gate findITerm GCLK] getNet]]
-    foreach iterm [$enable getITerms] {
-      set inst [$iterm getInst]
-      if {$inst ne $gate && [[$iterm getMTerm] getName] eq "ENA" && [string match ICG* [[$inst getMaster] getName]]
-          && [lsearch [dict values $gates] $inst] < 0} {
+    foreach entry $other_gates {
+      lassign $entry inst other_source
+      if {$other_source eq $source} {
         puts "[$inst getName] shifts with group $group"
         lappend roots [[$inst findITerm GCLK] getNet]
       }
