@@ -7,7 +7,9 @@
 # ends more than 12 ps after its group's median is trimmed here by upsizing the
 # buffer with the slowest output on its path, and a new size is kept only if it
 # narrows its group's spread of late arrivals. Buffers above more than 200
-# registers are left alone, since they move a whole group.
+# registers are left alone, since they move a whole group, unless they also
+# drive an SRAM clock buffer. Such a buffer was sized before the SRAMs were
+# hung below it, so its output slope is slow for every register it feeds.
 
 set trim_block [ord::get_db_block]
 set ::trim_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
@@ -51,6 +53,15 @@ proc trim_sinks {root_net} {
     }
   }
   return $sinks
+}
+
+proc trim_feeds_sram {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [string match sram_clock_buffer_* [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc trim_pin {iterm} {
@@ -162,7 +173,7 @@ foreach {group roots} $trim_roots {
         if {![dict exists $fanouts [$inst getName]]} {
           dict set fanouts [$inst getName] [llength [trim_sinks [[$inst findITerm Y] getNet]]]
         }
-        if {[dict get $fanouts [$inst getName]] > $::trim_branch_sinks} {
+        if {[dict get $fanouts [$inst getName]] > $::trim_branch_sinks && ![trim_feeds_sram $inst]} {
           continue
         }
         set slew [get_property [get_pins [$inst getName]/Y] slew_max_rise]

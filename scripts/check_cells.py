@@ -134,7 +134,7 @@ def main():
     if core_area > 0:
         utilization = 100.0 * (area["cells"] + area["taps"] + area["macros"]) / core_area
         check(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-              f"utilization {utilization:.2f}% within {UTILIZATION_TOLERANCE} of {TARGET_UTILIZATION}%")
+              f"utilization {utilization:.3f}% within {UTILIZATION_TOLERANCE} of {TARGET_UTILIZATION}%")
 
     print("Cell targets: " + ("FAIL" if failures else "PASS"))
     return 1 if failures else 0
