@@ -128,7 +128,7 @@ targets_test: $(FINAL_SPEF)
 	expect_fail cells_bad $(CHECK_CELLS) tests/cases/cells_bad.def --lef $(TARGET_LEFS); \
 	expect_line cells_bad "FAIL  hold buffers 2,"; \
 	expect_line cells_bad "FAIL  SLVT cells 4,"; \
-	expect_line cells_bad "FAIL  utilization 0.06%"; \
+	expect_line cells_bad "FAIL  utilization 0.057%"; \
 	echo "Expecting cells_good to pass"; \
 	$(CHECK_CELLS) tests/cases/cells_good.def --lef $(TARGET_LEFS) > $(BAD_TARGETS_DIR)/cells_good.log 2>&1 \
 	  || { cat $(BAD_TARGETS_DIR)/cells_good.log; echo "FAIL: cells_good failed"; exit 1; }; \
