@@ -14,7 +14,7 @@ IR_WORKLOADS = dense:$(SIGNOFF_NAME)-dense shift:$(SIGNOFF_NAME)-shift-ir
 
 .PHONY: reports
 
-reports:
+reports: leakage
 	@cd $(REPORTS_ROOT) && rm -rf $(REPORTS_DIR) && mkdir -p $(REPORTS_DIR)
 	cd $(REPORTS_ROOT) && $(PYTHON) scripts/mode_reports.py --signoff $(REPORT_SIGNOFF) --def $(REPORT_DEF) \
 	  --modes $(REPORT_MODES) --out $(REPORTS_DIR)
@@ -26,4 +26,7 @@ reports:
 	  $(PYTHON_EXE) scripts/drop_map.py --ir $$folder/ir --workload $$name \
 	    --def $(REPORT_DEF) --sources $(REPORT_SOURCES) --out $(REPORTS_DIR) || exit 1; \
 	done
+	cd $(REPORTS_ROOT) && $(PYTHON) scripts/power_summary.py --leakage build/targets/leakage.txt \
+	  --signoff $(foreach workload,$(IR_WORKLOADS),build/signoff/$(lastword $(subst :, ,$(workload)))) \
+	  --out $(REPORTS_DIR)/power.txt
 	@ls -l $(REPORTS_ROOT)/$(REPORTS_DIR)

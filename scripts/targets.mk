@@ -32,7 +32,7 @@ SKEW_RUN = PLATFORM_DIR=$(TARGETS_PLATFORM) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) SKEW_
 # The skew run prints many library notes, so only its figures are shown.
 SKEW_LINES = -e 'sinks' -e 'first ' -e 'FAIL' -e 'PASS' -e 'shifts with' -e 'outside the groups'
 
-.PHONY: signoff_inputs macro_libs bumps bumps_check bumps_update signoff_validate targets targets_test setup_classes
+.PHONY: signoff_inputs macro_libs bumps bumps_check bumps_update signoff_validate targets targets_test setup_classes leakage hold_margin
 
 # Macro Liberty without power groups, read by sign-off
 KIT_MACRO_LIBS = $(TARGETS_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(TARGETS_PLATFORM)/lib/NLDM/fakeram_256x64.lib
@@ -94,6 +94,31 @@ targets: $(FINAL_SPEF)
 	if [ $$status -ne 0 ]; then echo "Targets: FAIL"; exit 1; fi; \
 	echo "Targets: PASS"
 
+# Hold at FF in every mode, on the fast corner's wires that the grade's sign-off run extracted
+HOLD_MODES = func shift capture
+HOLD_SIGNOFF ?= build/signoff/$(SIGNOFF_NAME)-dense
+HOLD_RUN = PLATFORM_DIR=$(TARGETS_PLATFORM) HOLD_GRADE=$(GRADE) $(PNR_RUN) $(TARGETS_ROOT)/scripts/hold_margin.tcl
+hold_margin:
+	@mkdir -p $(TARGETS_DIR)
+	@cd $(TARGETS_ROOT) && status=0; \
+	for mode in $(HOLD_MODES); do \
+	  HOLD_DEF=$(FINAL_DEF) HOLD_PARASITICS=$(HOLD_SIGNOFF)/parasitics/FF.spef HOLD_MODE=$$mode \
+	    $(HOLD_RUN) > $(TARGETS_DIR)/hold_$(GRADE)_$$mode.log 2>&1 || status=1; \
+	  grep -e '^Hold' -e '^FAIL' $(TARGETS_DIR)/hold_$(GRADE)_$$mode.log \
+	    || { echo "FAIL: no result in $(TARGETS_DIR)/hold_$(GRADE)_$$mode.log"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "Hold margin: FAIL"; exit 1; fi; \
+	echo "Hold margin: PASS"
+
+# Leakage that the threshold mix adds at SS, against the same cells at RVT
+LEAKAGE_RUN = PLATFORM_DIR=$(TARGETS_PLATFORM) LEAKAGE_MACRO_LIBS="$(MACRO_LIBS)" $(PNR_RUN) \
+  $(TARGETS_ROOT)/scripts/threshold_leakage.tcl
+leakage: $(MACRO_LIBS)
+	@cd $(TARGETS_ROOT) && LEAKAGE_DEF=$(FINAL_DEF) LEAKAGE_REPORT=$(TARGETS_DIR)/leakage.txt \
+	  $(LEAKAGE_RUN) > $(TARGETS_DIR)/leakage.log 2>&1 \
+	  || { grep FAIL $(TARGETS_DIR)/leakage.log || tail -20 $(TARGETS_DIR)/leakage.log; exit 1; }
+	@cat $(TARGETS_DIR)/leakage.txt
+
 # Functional setup endpoints at SS under a bound, sorted by path class, for the run
 # records. The slow corner's wires come from the sign-off run of the grade, which
 # extracts them as its timing checks read them.
@@ -145,4 +170,10 @@ targets_test: $(FINAL_SPEF)
 	expect_fail skew_slow_leaf env SKEW_DEF=$(BAD_TARGETS_DIR)/slow_leaf.def SKEW_MODE=func SKEW_CORNER=SS \
 	  SKEW_PARASITICS=$(FINAL_SPEF) SKEW_REPORT=$(BAD_TARGETS_DIR)/skew_slow_leaf.txt $(SKEW_RUN); \
 	expect_line skew_slow_leaf "FAIL  core skew"; \
-	echo "Bad inputs: 6 failed as expected, and the good cell case passed"
+	expect_fail hold_no_parasitics env HOLD_DEF=$(FINAL_DEF) HOLD_PARASITICS=$(BAD_TARGETS_DIR)/missing.spef \
+	  HOLD_MODE=func $(HOLD_RUN); \
+	expect_line hold_no_parasitics "FAIL  .*missing.spef is missing"; \
+	expect_fail leakage_no_layout env LEAKAGE_DEF=$(BAD_TARGETS_DIR)/missing.def \
+	  LEAKAGE_REPORT=$(BAD_TARGETS_DIR)/leakage.txt $(LEAKAGE_RUN); \
+	expect_line leakage_no_layout "FAIL  .*missing.def is missing"; \
+	echo "Bad inputs: 8 failed as expected, and the good cell case passed"
