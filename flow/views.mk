@@ -99,3 +99,95 @@ views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
 
 .PHONY: views
+
+# Read-back of the abstract and the functional timing views in a one-instance
+# wrapper, against flat timing of the routed block. The view files are read as
+# they stand and are not made here, so run make views first.
+READBACK_DIR ?= $(VIEWS_DIR)/readback
+READBACK_MODES = func func_8533
+READBACK_LIMIT_PS = 2
+READBACK_THREADS ?= 4
+READBACK_SCRIPT = $(PROJECT_ROOT)/flow/readback.tcl
+READBACK_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(SYNTH_LEF_FILES)
+READBACK_CASES = $(foreach mode,$(READBACK_MODES),$(foreach corner,$(VIEW_CORNERS),readback_$(mode)_$(corner)))
+READBACK_LIBS_ss = SLOW_LIB_FILES
+READBACK_LIBS_ff = FAST_LIB_FILES
+
+# The router times -reference_pin port delays differently from sign-off, so OpenROAD's timer runs the read-back.
+READBACK_RUN = openroad -exit -no_splash -threads $(READBACK_THREADS)
+
+# The corner's libraries as the flow reads them. OpenROAD's timer carries no clock
+# edge through the kit's clock gates under case analysis while their CLK to GCLK
+# arcs have when conditions, so working copies without them are read instead.
+$(READBACK_DIR)/lib/%.list: $(PROJECT_ROOT)/scripts/clock_gate_libs.py
+	@mkdir -p $(READBACK_DIR)/lib
+	@libs="$$($(ORFS) print-$(READBACK_LIBS_$*) | sed -n 's/^$(READBACK_LIBS_$*): //p')"; \
+	  test -n "$$libs" || { echo "FAIL: the flow gives no $(READBACK_LIBS_$*)"; exit 1; }; \
+	  $(PYTHON) $< $$libs --out $(READBACK_DIR)/lib/$* --list $@
+
+# Flat block, wrapper and their comparison for each mode and corner. The wrapper
+# is timed twice, with the budgets counted from the mean reference arrival as the
+# integration notes give them, and from the arrival that flat timing takes (late
+# for setup, early for hold). A difference in the mean reading is listed, not
+# failed, only where the derated reading of the same port and check matches.
+define readback_case
+readback_$(1)_$(2): $(READBACK_DIR)/lib/$(2).list
+	@rm -f $(READBACK_DIR)/$(1)_$(2)_*
+	@echo "Timing the flat block, $(1) at $(2)"
+	@cd $(PROJECT_ROOT) && READBACK_STEP=flat READBACK_MODE=$(1) READBACK_CORNER=$(2) READBACK_DIR=$(READBACK_DIR) \
+	  READBACK_LIB_LIST=$$< READBACK_LEFS="$(READBACK_LEFS)" VIEWS_DIR=$(VIEWS_DIR) DESIGN_NAME=$(FLOW_DESIGN) \
+	  $(READBACK_RUN) $(READBACK_SCRIPT) > $(READBACK_DIR)/$(1)_$(2)_flat.log 2>&1 \
+	  || { grep -e FAIL -e ERROR $(READBACK_DIR)/$(1)_$(2)_flat.log || tail -5 $(READBACK_DIR)/$(1)_$(2)_flat.log; exit 1; }
+	@grep -e "^worst slack" -e "^Reference" -e "^Wrote" $(READBACK_DIR)/$(1)_$(2)_flat.log
+	@for reading in mean derated; do \
+	  echo "Timing the wrapper, $(1) at $(2), budgets from the $$$$reading reference arrival"; \
+	  cd $(PROJECT_ROOT) && READBACK_STEP=wrapper READBACK_READING=$$$$reading READBACK_MODE=$(1) READBACK_CORNER=$(2) \
+	    READBACK_DIR=$(READBACK_DIR) READBACK_LIB_LIST=$$< READBACK_LEFS="$(READBACK_LEFS)" VIEWS_DIR=$(VIEWS_DIR) \
+	    DESIGN_NAME=$(FLOW_DESIGN) $(READBACK_RUN) $(READBACK_SCRIPT) > $(READBACK_DIR)/$(1)_$(2)_wrapper_$$$$reading.log 2>&1 \
+	    || { grep -e FAIL -e ERROR $(READBACK_DIR)/$(1)_$(2)_wrapper_$$$$reading.log \
+	      || tail -5 $(READBACK_DIR)/$(1)_$(2)_wrapper_$$$$reading.log; exit 1; }; \
+	  grep -e "^worst slack" -e "^Wrote" $(READBACK_DIR)/$(1)_$(2)_wrapper_$$$$reading.log; \
+	done
+	@$(PYTHON) $(PROJECT_ROOT)/scripts/readback_compare.py $(READBACK_DIR)/$(1)_$(2)_flat.txt \
+	  $(READBACK_DIR)/$(1)_$(2)_wrapper_mean.txt --derated $(READBACK_DIR)/$(1)_$(2)_wrapper_derated.txt \
+	  --limit $(READBACK_LIMIT_PS) --label "$(1) $(2)" --out $(READBACK_DIR)/$(1)_$(2)_compare.txt
+endef
+$(foreach mode,$(READBACK_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call readback_case,$(mode),$(corner)))))
+
+# Every case runs even where one fails, then the summary
+views_readback:
+	@mkdir -p $(READBACK_DIR)
+	@$(MAKE) --no-print-directory -k $(READBACK_CASES); status=$$?; \
+	  echo "Read-back summary, limit $(READBACK_LIMIT_PS) ps:"; \
+	  for case in $(READBACK_CASES:readback_%=%); do \
+	    tail -1 $(READBACK_DIR)/$${case}_compare.txt 2>/dev/null | grep -e ': PASS$$' -e ': FAIL$$' \
+	      || { echo "$$case: FAIL (no comparison)"; status=1; }; \
+	  done; \
+	  exit $$status
+
+# The comparison must pass on matching tables and fail on every bad one
+READBACK_TEST_DIR = $(READBACK_DIR)/test
+READBACK_COMPARE = $(PYTHON) $(PROJECT_ROOT)/scripts/readback_compare.py
+
+views_readback_test:
+	@mkdir -p $(READBACK_TEST_DIR)
+	@cd $(PROJECT_ROOT)/tests/cases && \
+	expect() { \
+	  outcome=$$1; name=$$2; message=$$3; shift 3; \
+	  echo "Expecting the read-back comparison to $$outcome on $$name"; \
+	  if $(READBACK_COMPARE) "$$@" --label $$name > $(READBACK_TEST_DIR)/$$name.log; then result=pass; else result=fail; fi; \
+	  test $$result = $$outcome || { cat $(READBACK_TEST_DIR)/$$name.log; echo "FAIL: $$name gave $$result"; exit 1; }; \
+	  grep -F -e "$$message" $(READBACK_TEST_DIR)/$$name.log | tail -1 \
+	    || { echo "FAIL: $$name does not report '$$message'"; exit 1; }; \
+	}; \
+	expect pass matching ': PASS' readback_flat.txt readback_wrapper.txt && \
+	expect pass listed '14 listed' readback_flat.txt readback_wrapper_mean.txt --derated readback_wrapper.txt && \
+	expect fail unexplained 'FAIL' readback_flat.txt readback_wrapper_mean.txt --derated readback_wrapper_shifted_slack.txt && \
+	expect fail missing_port 'out_valid is only in the flat table' readback_flat.txt readback_wrapper_missing_port.txt && \
+	expect fail shifted_slack '+5.34' readback_flat.txt readback_wrapper_shifted_slack.txt && \
+	expect fail bad_line 'cannot read' readback_flat.txt readback_wrapper_bad_line.txt && \
+	expect fail empty 'holds no port' readback_flat.txt readback_wrapper_empty.txt && \
+	expect fail missing_table 'No such file' readback_flat.txt readback_wrapper_absent.txt
+	@echo "PASS: the read-back comparison passes on matching tables and fails on each bad one"
+
+.PHONY: views_readback views_readback_test $(READBACK_CASES)

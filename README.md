@@ -92,6 +92,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make layout` | Synthesis to the routed, ECO-checked GDS in `build/flow/final.gds` |
 | `make views` | Hand-off views: GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, scan chains |
 | `make reports` | Per-mode timing and IR reports from the final database and the sign-off runs |
+| `make views_readback` | After `make views`: the abstract and the functional Liberty of both speed grades at SS and FF in a one-instance wrapper, each port's setup and hold slack against flat timing of the routed block (2 ps allowed), in `build/views/readback`; `make views_readback_test` shows that the comparison fails on bad tables |
 | `make signoff` | The layout, the whole sign-off in the dense variant, the shift variant's power and IR, and the project's own checks (targets, chains, shift simulation, four-state runs, equivalence); `SIGNOFF_ARGS=--release` for a release, or `SIGNOFF_ARGS=--record` in a run of its own to renew `runs/signoff.csv` |
 
 Build results go to `build/`, which you can make a link to a scratch
