@@ -8,10 +8,12 @@ VIEW_CORNERS = ss ff
 VIEW_THREADS ?= 4
 VIEW_PIN_LAYER = M9
 VIEWS_SCRIPT = $(PROJECT_ROOT)/flow/views.tcl
+VIEW_SETTINGS_TCL = $(PROJECT_ROOT)/tools/view_settings.tcl
 VIEW_DESIGN = $(VIEWS_DIR)/$(FLOW_DESIGN)
 
 # Each view is written in a session of its own from the final database
-VIEWS_RUN = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(VIEW_THREADS) run RUN_SCRIPT=$(VIEWS_SCRIPT) VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_RUN = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(VIEW_THREADS) run RUN_SCRIPT=$(VIEWS_SCRIPT) VIEWS_DIR=$(VIEWS_DIR) \
+  VIEW_SETTINGS_TCL=$(VIEW_SETTINGS_TCL)
 
 # The timing views and the mode constraints leave out the board's driving cells
 # and loads, which the integrator supplies. A driving cell on the clock port would
@@ -58,7 +60,7 @@ $(VIEW_DESIGN)_%.spef: $(FLOW_DIR)/final.gds $(VIEWS_SCRIPT)
 # Timing view of each mode and corner, and each mode's constraints from the slow session
 define timing_view
 $(VIEW_DESIGN)_$(1)_$(2).lib $(if $(filter ss,$(2)),$(VIEW_DESIGN)_$(1).sdc) &: \
-    $(VIEW_DESIGN)_$(2).spef $(VIEWS_DIR)/model/$(1).sdc $(VIEWS_SCRIPT)
+    $(VIEW_DESIGN)_$(2).spef $(VIEWS_DIR)/model/$(1).sdc $(VIEWS_SCRIPT) $(VIEW_SETTINGS_TCL)
 	@echo "Writing the $(1) timing view at $(2)"
 	@$$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_$(1)_$(2) VIEW_STEP=timing VIEW_MODE=$(1) VIEW_CORNER=$(2) > /dev/null \
 	  || { tail -20 $(ECO_LOGS)/7_views_$(1)_$(2).log; exit 1; }

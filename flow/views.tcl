@@ -152,6 +152,9 @@ if {$step eq "abstract"} {
 # come first, because the port budgets count from the mean clock arrival.
 set mode $::env(VIEW_MODE)
 read_spef $spef
+
+# Apply the router's settings for timing views
+source $::env(VIEW_SETTINGS_TCL)
 set ::clock_tree_built 1
 read_sdc $views/model/$mode.sdc
 set_propagated_clock [all_clocks]
