@@ -108,6 +108,7 @@ views: $(VIEW_FILES)
 READBACK_DIR ?= $(VIEWS_DIR)/readback
 READBACK_MODES = func func_8533
 READBACK_LIMIT_PS = 2
+READBACK_KNOWN = $(PROJECT_ROOT)/flow/readback_known.txt
 READBACK_THREADS ?= 4
 READBACK_SCRIPT = $(PROJECT_ROOT)/flow/readback.tcl
 READBACK_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(SYNTH_LEF_FILES)
@@ -131,7 +132,9 @@ $(READBACK_DIR)/lib/%.list: $(PROJECT_ROOT)/scripts/clock_gate_libs.py
 # is timed twice, with the budgets counted from the mean reference arrival as the
 # integration notes give them, and from the arrival that flat timing takes (late
 # for setup, early for hold). A difference in the mean reading is listed, not
-# failed, only where the derated reading of the same port and check matches.
+# failed, only where the derated reading of the same port and check matches, or
+# where flow/readback_known.txt gives its cause and the derated reading stays
+# within the bound listed there.
 define readback_case
 readback_$(1)_$(2): $(READBACK_DIR)/lib/$(2).list
 	@rm -f $(READBACK_DIR)/$(1)_$(2)_*
@@ -152,7 +155,7 @@ readback_$(1)_$(2): $(READBACK_DIR)/lib/$(2).list
 	done
 	@$(PYTHON) $(PROJECT_ROOT)/scripts/readback_compare.py $(READBACK_DIR)/$(1)_$(2)_flat.txt \
 	  $(READBACK_DIR)/$(1)_$(2)_wrapper_mean.txt --derated $(READBACK_DIR)/$(1)_$(2)_wrapper_derated.txt \
-	  --limit $(READBACK_LIMIT_PS) --label "$(1) $(2)" --out $(READBACK_DIR)/$(1)_$(2)_compare.txt
+	  --limit $(READBACK_LIMIT_PS) --known $(READBACK_KNOWN) --label "$(1) $(2)" --out $(READBACK_DIR)/$(1)_$(2)_compare.txt
 endef
 $(foreach mode,$(READBACK_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call readback_case,$(mode),$(corner)))))
 
@@ -189,7 +192,12 @@ views_readback_test:
 	expect fail shifted_slack '+5.34' readback_flat.txt readback_wrapper_shifted_slack.txt && \
 	expect fail bad_line 'cannot read' readback_flat.txt readback_wrapper_bad_line.txt && \
 	expect fail empty 'holds no port' readback_flat.txt readback_wrapper_empty.txt && \
-	expect fail missing_table 'No such file' readback_flat.txt readback_wrapper_absent.txt
+	expect fail missing_table 'No such file' readback_flat.txt readback_wrapper_absent.txt && \
+	expect pass known_cause '1 of known cause' readback_flat.txt readback_wrapper_mean.txt \
+	  --derated readback_wrapper_scan_in.txt --known readback_known.txt && \
+	expect fail beyond_known_bound 'FAIL' readback_flat.txt readback_wrapper_mean.txt \
+	  --derated readback_wrapper_scan_in_far.txt --known readback_known.txt && \
+	expect fail unreadable_known 'cannot read' readback_flat.txt readback_wrapper.txt --known readback_flat.txt
 	@echo "PASS: the read-back comparison passes on matching tables and fails on each bad one"
 
 .PHONY: views_readback views_readback_test $(READBACK_CASES)

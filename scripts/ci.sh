@@ -14,6 +14,10 @@ make --no-print-directory model-test
 # Make the macro Liberty copies that the configuration names
 make --no-print-directory macro_libs
 
+# Show that the view read-back comparison fails on bad tables
+echo "== view read-back comparison"
+make --no-print-directory views_readback_test
+
 # Run the bench on the RTL, with coverage and mutants
 echo "== sign-off: lock, design, bench, coverage, mutants"
 signoff run $config -j $threads --out build/signoff/ci_function --only lock,design,bench,coverage,mutants

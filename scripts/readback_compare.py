@@ -2,6 +2,7 @@
 """Port slacks of the flat block against its views in a wrapper."""
 
 import argparse
+import fnmatch
 import math
 import sys
 
@@ -53,6 +54,39 @@ def read_table(path):
     return table
 
 
+def read_known(path):
+    """Read the differences whose cause is known: port pattern, check, largest difference and cause."""
+    try:
+        with open(path) as stream:
+            lines = stream.read().splitlines()
+    except OSError as error:
+        raise TableError(f"{path}: {error.strerror}")
+    known = []
+    for number, line in enumerate(lines, start=1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split(None, 3)
+        if len(fields) != 4 or fields[1] not in CHECKS + ("both",):
+            raise TableError(f"{path} line {number}: cannot read '{line}'")
+        try:
+            largest = float(fields[2])
+        except ValueError:
+            raise TableError(f"{path} line {number}: '{fields[2]}' is not a difference in ps")
+        checks = CHECKS if fields[1] == "both" else (fields[1],)
+        known.append((fields[0], checks, largest, fields[3]))
+    if not known:
+        raise TableError(f"{path} lists no difference")
+    return known
+
+
+def known_cause(known, port, check, difference):
+    """Return the cause of a listed difference that stays within its bound, or None."""
+    for pattern, checks, largest, cause in known:
+        if check in checks and fnmatch.fnmatchcase(port, pattern) and abs(difference) <= largest:
+            return cause
+    return None
+
+
 def show(slack):
     return "none" if slack is None else f"{slack:.2f}"
 
@@ -63,6 +97,7 @@ def main():
     parser.add_argument("wrapper", help="port table of the wrapper")
     parser.add_argument("--derated", help="port table of the wrapper with the budgets from the derated reference arrival")
     parser.add_argument("--limit", type=float, default=2.0, help="largest difference allowed, ps")
+    parser.add_argument("--known", help="differences over the limit whose cause is known, each with its own bound")
     parser.add_argument("--label", default="", help="name of the case in the summary")
     parser.add_argument("--out", help="file that receives the comparison")
     args = parser.parse_args()
@@ -72,6 +107,7 @@ def main():
         flat = read_table(args.flat)
         wrapper = read_table(args.wrapper)
         derated = read_table(args.derated) if args.derated else None
+        known = read_known(args.known) if args.known else []
     except TableError as error:
         print(f"FAIL  {error}")
         print(f"{label}: FAIL (unreadable table)")
@@ -90,6 +126,7 @@ def main():
     worst = (0.0, "")
     over = 0
     listed = 0
+    explained = {}
     for port in sorted(set(flat) & set(wrapper)):
         flat_direction, flat_slacks = flat[port]
         wrapper_direction, wrapper_slacks = wrapper[port]
@@ -113,9 +150,14 @@ def main():
             if abs(difference) > args.limit:
                 over += 1
                 # The whole difference is the reference derate when the derated reading matches
+                # A known cause covers the derated reading within its own bound
                 if derated_slack is not None and abs(derated_slack - flat_slack) <= args.limit:
                     verdict = "LISTED"
                     listed += 1
+                elif derated_slack is not None and known_cause(known, port, check, derated_slack - flat_slack):
+                    cause = known_cause(known, port, check, derated_slack - flat_slack)
+                    verdict = "KNOWN"
+                    explained[cause] = explained.get(cause, 0) + 1
                 else:
                     verdict = "FAIL"
             if abs(difference) > abs(worst[0]):
@@ -130,10 +172,13 @@ def main():
              for row in [heading] + rows]
     lines += [f"FAIL  {problem}" for problem in problems]
     worst_text = f"{worst[0]:+.2f} ps ({worst[1]})" if worst[1] else "0.00 ps"
-    failing = over - listed
+    failing = over - listed - sum(explained.values())
+    for cause, count in sorted(explained.items()):
+        lines.append(f"KNOWN {count}: {cause}")
     verdict = "FAIL" if failing or problems else "PASS"
     summary = (f"{label}: {len(rows)} ports compared, worst difference {worst_text}, "
-               f"{over} over {args.limit:g} ps ({listed} listed as the reference derate, {failing} failing), "
+               f"{over} over {args.limit:g} ps ({listed} listed as the reference derate, "
+               f"{sum(explained.values())} of known cause, {failing} failing), "
                f"{len(problems)} unmatched: {verdict}")
     lines.append(summary)
 
