@@ -10,7 +10,7 @@ from pathlib import Path
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
-SWAPS = {"AND": "OR", "OR": "AND"}
+SWAPS = {"AND": "OR", "OR": "AND", "NAND": "NOR", "NOR": "NAND", "AO": "OA", "OA": "AO"}
 
 
 def library_cells(paths):
@@ -20,6 +20,17 @@ def library_cells(paths):
         with opener(path, "rt") as stream:
             cells.update(re.findall(r"^\s*cell\s*\(\s*\"?(\w+)", stream.read(), re.M))
     return cells
+
+
+def twin_cell(gate, cells):
+    """The twin of a gate with the same inputs and flavor, of any drive strength."""
+    kind, inputs, flavor = gate.groups()
+    stem = SWAPS[kind] + inputs + "x"
+    same_size = stem + gate.string[len(gate.group(1) + gate.group(2)) + 1:]
+    if same_size in cells:
+        return same_size
+    twins = sorted(cell for cell in cells if cell.startswith(stem) and cell.endswith(flavor))
+    return twins[0] if twins else None
 
 
 def main():
@@ -48,10 +59,11 @@ def main():
             if pin in pins:
                 driver[pins[pin]] = name.strip()
 
-    # Walk back from each data pin to the nearest AND or OR with a twin in the libraries
+    # Walk back from each data pin, and take the gate with a twin that is nearest any register
     prefix = "\\" + args.prefix
     registers = sorted(name for name, (cell, pins, _) in instances.items()
                        if name.startswith(prefix) and "D" in pins and "QN" in pins)
+    found = []
     for register in registers:
         queue = deque([(instances[register][1]["D"], 0)])
         seen = set()
@@ -64,15 +76,19 @@ def main():
             cell, pins, start = instances[name]
             if "QN" in pins:
                 continue
-            gate = re.match(r"(AND|OR)(\d.*)", cell)
-            if gate and SWAPS[gate.group(1)] + gate.group(2) in cells:
-                twin = SWAPS[gate.group(1)] + gate.group(2)
-                faulty = text[:start] + text[start:].replace(cell, twin, 1)
-                args.faulty.write_text(faulty)
-                print(f"Changed {name} from {cell} to {twin}, {depth + 1} gates before {register}")
-                return
+            gate = re.match(r"(NAND|NOR|AND|OR|AO|OA)(\d+)x\w*?(_ASAP7_.*)", cell)
+            twin = twin_cell(gate, cells) if gate else None
+            if twin:
+                found.append((depth, register, name, cell, twin, start))
+                break
             queue.extend((net, depth + 1) for pin, net in pins.items() if pin != "Y")
-    sys.exit(f"FAIL: no AND or OR within {args.depth} gates of a register named {args.prefix}*")
+    if found:
+        depth, register, name, cell, twin, start = min(found)
+        faulty = text[:start] + text[start:].replace(cell, twin, 1)
+        args.faulty.write_text(faulty)
+        print(f"Changed {name} from {cell} to {twin}, {depth + 1} gates before {register}")
+        return
+    sys.exit(f"FAIL: no AND, OR, NAND, NOR, AO or OA within {args.depth} gates of a register named {args.prefix}*")
 
 
 if __name__ == "__main__":
