@@ -3,7 +3,10 @@ Attribute decoder integration notes
 
 The attribute decoder is one flat hard block, ``attr_decoder``, that you
 place in the processor between the geometry decoder and the entropy
-decoder. These notes give what the chip must provide around it. The ports,
+decoder. One layout serves both speed grades of the processor's LPDDR5X
+memory, whose CK is the core clock: 1.0 GHz for LPDDR5X-8000 and
+1066.7 MHz for LPDDR5X-8533. These notes give what the chip must provide
+around it. The ports,
 registers and protocols are defined in the *Attribute decoder interface*,
 and the function, floorplan and clocking in the *Attribute decoder
 specification*. Figures that change with each run are collected under
@@ -25,7 +28,8 @@ View                                     Contents
 ``attr_decoder_ss.spef``,                Parasitics at the slow and fast
 ``attr_decoder_ff.spef``                 corners (one set of RC rules)
 ``attr_decoder_MODE_ss.lib``,            Timing model of each mode (``func``,
-``attr_decoder_MODE_ff.lib``             ``shift``, ``capture``) and corner
+``attr_decoder_MODE_ff.lib``             ``func_8533``, ``shift``,
+                                         ``capture``) and corner
 ``attr_decoder_MODE.sdc``                Constraints of each mode, without
                                          the board environment
 ``attr_decoder_board.sdc``               The driving cell and load that the
@@ -101,13 +105,18 @@ chip's bumps, package and upper grid may take. Both shares are given under
 Clocks
 ------
 
-============ ============ ======= ================== =================================
-Clock        Port         Period  Modes              Relation
-============ ============ ======= ================== =================================
-``clk``      ``clk``      1.0 ns  func               Asynchronous to ``cfg_clk``
-``cfg_clk``  ``cfg_clk``  10 ns   func               Asynchronous to ``clk``
-``test_clk`` ``test_clk`` 5.0 ns  shift, capture     Replaces both in test mode
-============ ============ ======= ================== =================================
+============ ============ ========== ================== ===============================
+Clock        Port         Period     Modes              Relation
+============ ============ ========== ================== ===============================
+``clk``      ``clk``      1.0 ns     func (8000 grade)  Asynchronous to ``cfg_clk``
+``clk``      ``clk``      0.9375 ns  func (8533 grade)  Asynchronous to ``cfg_clk``
+``cfg_clk``  ``cfg_clk``  10 ns      func               Asynchronous to ``clk``
+``test_clk`` ``test_clk`` 5.0 ns     shift, capture     Replaces both in test mode
+============ ============ ========== ================== ===============================
+
+Only the core clock's period differs between the grades. The port budgets
+are absolute times and stay the same, and the crossings between ``clk`` and
+``cfg_clk`` are bounded to one core period of the grade.
 
 The block synchronizes its own crossings between ``clk`` and ``cfg_clk``,
 so the chip needs no phase relation between them. Hold ``test_clk`` low in
@@ -124,20 +133,29 @@ insertion delay of ``clk``, and those of the register port against that of
 
 Use the views of the mode that you time:
 
-======== ============= =========== ================================= ============================
-Mode     ``test_mode`` ``scan_en`` Liberty                           SDC
-======== ============= =========== ================================= ============================
-func     0             0           ``attr_decoder_func_ss.lib``,     ``attr_decoder_func.sdc``
-                                   ``attr_decoder_func_ff.lib``
-shift    1             1           ``attr_decoder_shift_ss.lib``,    ``attr_decoder_shift.sdc``
-                                   ``attr_decoder_shift_ff.lib``
-capture  1             0           ``attr_decoder_capture_ss.lib``,  ``attr_decoder_capture.sdc``
-                                   ``attr_decoder_capture_ff.lib``
-======== ============= =========== ================================= ============================
+========= ============= =========== ====================================== =================================
+Mode      ``test_mode`` ``scan_en`` Liberty                                SDC
+========= ============= =========== ====================================== =================================
+func      0             0           ``attr_decoder_func_ss.lib``,          ``attr_decoder_func.sdc``
+(8000)                              ``attr_decoder_func_ff.lib``
+func      0             0           ``attr_decoder_func_8533_ss.lib``,     ``attr_decoder_func_8533.sdc``
+(8533)                              ``attr_decoder_func_8533_ff.lib``
+shift     1             1           ``attr_decoder_shift_ss.lib``,         ``attr_decoder_shift.sdc``
+                                    ``attr_decoder_shift_ff.lib``
+capture   1             0           ``attr_decoder_capture_ss.lib``,       ``attr_decoder_capture.sdc``
+                                    ``attr_decoder_capture_ff.lib``
+========= ============= =========== ====================================== =================================
 
-The timing models carry no on-chip variation derate in their arcs. Apply
-the specification's 5% derate on cells and nets to them at chip level, and
-10% on the SRAM paths, as the block's own constraints do. Each view was
+The two functional SDCs differ only in the core clock's period and the
+crossing bounds. No arc of the timing models depends on the period, so the
+two functional Liberty files are the same apart from their library names.
+The test modes run on ``test_clk`` alone and have one view for both
+grades.
+
+The setup and hold arcs of the timing models carry the block's own 5%
+derates, but the clock-to-output arcs carry none. Apply the specification's
+5% derate on cells and nets to the models at chip level, where it acts on
+the clock-to-output arcs, as the block's own constraints do. Each view was
 written in a session with its one corner loaded, so the fast models carry
 fast delays only.
 
@@ -234,14 +252,22 @@ Known limits
 ------------
 
 * The SRAM macros have only a typical timing view, which the constraints
-  derate by 10%, and their power is the specification's estimate. The
-  SRAM paths' timing, the power and the static drop are therefore
-  estimates.
-* The narrowest margin is hold at FF in shift and capture, on the paths
-  from group 0 into the register port's read data, whose test clock trees
-  share no buffer. The next is the func setup slack at SS. Their figures
-  are below. A chip-level timing run that adds its own variation to the
-  test clock should keep these paths in view.
+  derate by 10%, and their power is the specification's estimate, scaled by
+  the clock ratio in the 8533 grade. The SRAM paths' timing, the power and
+  the static drop are therefore estimates.
+* The narrowest margins are hold at FF, the same in every mode, and the
+  8533 grade's func setup at SS. Their figures are below.
+* The timing views give each port one lumped capacitance, the total of its
+  net inside the block. Your driver sees the extracted RC network of that
+  net in the block's own timing, so through the views it is slower by up to
+  4.7 ps on the scan inputs with the longest nets, and every ``cfg_clk``
+  port moves by up to 2.6 ps through the driver on ``cfg_clk``
+  (``make views_readback``, listed in ``flow/readback_known.txt``).
+* ``rst_n`` is bounded by a max delay that ignores clock latency, and a
+  Liberty setup arc cannot express that, so the views read ``rst_n`` about
+  350 ps (SS) and 195 ps (FF) better than the block's own timing. Bound
+  ``rst_n`` at chip level from its source to the block pin instead, as
+  given at the end of these notes.
 * If you time the block flat with the kit's sequential Liberty, note that
   its clock gate cells put a ``when`` condition on the ``CLK`` to ``GCLK``
   arc. Under the modes' case analysis OpenROAD's timer then carried no
@@ -251,37 +277,53 @@ Known limits
 Measured figures
 ----------------
 
-The figures below come from run 06, release 1.0, whose record is in
-``runs/run06_release.rst``. The insertion delays are the ones that
-``make reports`` takes from that sign-off run: each flop clock pin's
-arrival, midway between its early and late value, with propagated clocks,
-the parasitics that sign-off extracted and the 5% derates. The macros'
-clock pins are left out.
+The figures below come from run 07, release 1.1, whose record is in
+``runs/run07_grade_8533.rst``. Both grades sign off the same layout, so the
+figures that do not depend on the clock period are the same in both. The
+insertion delays are the ones that ``make reports`` takes from the sign-off
+runs: each flop clock pin's arrival, midway between its early and late
+value, with propagated clocks, the parasitics that sign-off extracted and
+the 5% derates. The macros' clock pins are left out.
 
-=========================================== ==================================== ==================
-Figure                                      Value                                Source
-=========================================== ==================================== ==================
-Setup slack, func, SS                       +26.3 ps                             Run 06 sign-off
-Setup slack, shift and capture, SS          +2.39 ns                             Run 06 sign-off
-Hold slack, func, FF                        +9.6 ps                              Run 06 sign-off
-Hold slack, shift and capture, FF           +2.9 ps                              Run 06 sign-off
-Clock skew, worst group, SS                 32.7 ps of the 80 ps allowed         Run 06 targets
-Static drop, dense slices in func           0.98% (6.16 mV) per rail, estimate   Run 06 sign-off
-Static drop, random-data shift              0.57% (3.57 mV) per rail, estimate   Run 06 sign-off
-Drop left for the chip, dense workload      8.96 mV (1.42%) at its power,        Derived from
-                                            11.2 mV (1.78%) at 1.25 times        run 06
-Power, dense func and shift                 39.0 mW and 9.8 mW, estimates        Run 06 sign-off
-Scan chain length                           542 to 548 flops                     Run 06 chain check
-Test clock cycles for a full load           2,192 (10.96 us at 200 MHz)          Derived from
-                                                                                 run 06
-=========================================== ==================================== ==================
+=========================================== ======================== ======================== ==================
+Figure                                      LPDDR5X-8000 (1.0 ns)    LPDDR5X-8533 (0.9375 ns) Source
+=========================================== ======================== ======================== ==================
+Setup slack, func, SS                       +78.0 ps                 +15.5 ps                 Sign-off
+Setup slack, shift and capture, SS          +2.17 ns                 +2.17 ns                 Sign-off
+Hold slack, every mode, FF                  +10.1 ps                 +10.1 ps                 Sign-off,
+                                                                                              ``make hold_margin``
+Clock skew, worst group, SS                 40.8 ps of the 80 ps     40.8 ps                  ``make targets``
+                                            allowed
+Static drop, dense slices in func           1.01% (6.39 mV)          1.08% (6.81 mV)          Sign-off, estimate
+Static drop, random-data shift              0.58% (3.64 mV)          0.61% (3.82 mV)          Sign-off, estimate
+Drop left for the chip, dense workload      8.73 mV (1.39%) at its   8.31 mV (1.32%) at its   Derived
+                                            power, 10.9 mV (1.73%)   power, 10.4 mV (1.65%)
+                                            at 1.25 times            at 1.25 times
+Power, dense func                           39.1 mW                  41.7 mW                  Sign-off, estimate
+Power, random-data shift                    9.9 mW                   10.3 mW                  Sign-off, estimate
+Leakage added by the threshold mix, SS      0.179 mW                 0.179 mW                 ``make leakage``
+Scan chain length                           542 to 548 flops         the same                 Chain check
+Test clock cycles for a full load           2,192 (10.96 us at       the same                 Derived
+                                            200 MHz)
+=========================================== ======================== ======================== ==================
 
-Clock insertion delay from the clock port to the flop clock pins, run 06:
+The drop left for the chip is the budget (2.4% of 0.63 V at the
+workload's power, 3% at 1.25 times) less the block's own drop at the same
+power.
+
+Clock insertion delay from the clock port to the flop clock pins, run 07,
+the same in both grades:
 
 ============ =============== ============= =================== ============= ===================
 Clock        Mode            Mean at SS    Range at SS         Mean at FF    Range at FF
 ============ =============== ============= =================== ============= ===================
-``clk``      func            402.3 ps      389.1 to 419.6 ps   213.1 ps      201.8 to 224.5 ps
-``cfg_clk``  func            284.7 ps      283.8 to 285.6 ps   154.5 ps      153.1 to 156.0 ps
-``test_clk`` shift, capture  437.0 ps      423.9 to 454.5 ps   230.0 ps      218.7 to 241.4 ps
+``clk``      func            410.1 ps      395.0 to 433.6 ps   219.3 ps      208.7 to 231.7 ps
+``cfg_clk``  func            262.3 ps      261.3 to 263.0 ps   148.9 ps      147.7 to 149.7 ps
+``test_clk`` shift, capture  463.6 ps      448.6 to 487.2 ps   245.8 ps      235.2 to 258.3 ps
 ============ =============== ============= =================== ============= ===================
+
+For ``rst_n``, the block's own timing at SS in the 8000 grade gives 210 ps
+from the board driver through the pin to the first synchronizer stage and
+24 ps of setup there, so ``rst_n`` must reach the block pin within one core
+period less about 235 ps of the ``clk`` edge, counted from the mean arrival
+of ``clk`` at the block's flops as the port budgets are.

@@ -11,7 +11,8 @@ color from them, adds the residual from the entropy decoder, clips the sum
 to 10 bits and sends the color out with its point index.
 
 The block is one flat hardened level, ``attr_decoder``, in ASAP7 at
-1.0 GHz, with eleven SRAM macros. Its ports, registers and protocols are
+1.0 GHz or 1066.7 MHz (two speed grades of one layout), with eleven SRAM
+macros. Its ports, registers and protocols are
 given in the interface document. This document gives the function that the
 reference model and the RTL both follow, then the architecture, floorplan
 and clocking.
@@ -275,13 +276,14 @@ Every rank more than three back is therefore in the banks when it is read.
 Clocks and resets
 -----------------
 
-============ ============ ======== ====================== ===============
-Clock        Port         Period   Uncertainty setup/hold Modes
-============ ============ ======== ====================== ===============
-``clk``      ``clk``      1.0 ns   30 ps / 8 ps           func
-``cfg_clk``  ``cfg_clk``  10 ns    30 ps / 8 ps           func
-``test_clk`` ``test_clk`` 5.0 ns   150 ps / 8 ps          shift, capture
-============ ============ ======== ====================== ===============
+============ ============ ============= ====================== ===============
+Clock        Port         Period        Uncertainty setup/hold Modes
+============ ============ ============= ====================== ===============
+``clk``      ``clk``      1.0 ns or     30 ps / 8 ps           func
+                          0.9375 ns
+``cfg_clk``  ``cfg_clk``  10 ns         30 ps / 8 ps           func
+``test_clk`` ``test_clk`` 5.0 ns        150 ps / 8 ps          shift, capture
+============ ============ ============= ====================== ===============
 
 Three modes are signed off: ``func`` (``test_mode`` 0, ``scan_en`` 0),
 ``shift`` (1, 1) and ``capture`` (1, 0). Two muxes at the core's centre
@@ -301,8 +303,10 @@ hung afterwards, each by a buffer of its own fed three levels above a
 nearby leaf, so that a macro is clocked about 40 ps ahead of its registers
 and its 50 ps hold time costs fewer buffers at its inputs. Branches that
 end more than 12 ps after their group's median arrival are then trimmed,
-by upsizing the buffer with the slowest output on the branch, and the
-register port tree is delayed in test mode to within 12 ps of group 0.
+by upsizing the buffer with the slowest output on the branch. A buffer
+that drives an SRAM clock buffer is included even above a whole leaf of
+registers, because the tree builder sized it before the SRAM was hung. The
+register port tree is then delayed in test mode to within 12 ps of group 0.
 Hold is repaired at global routing to a 10 ps margin, and again on the
 extracted wires after detailed routing to 5 ps.
 
@@ -312,8 +316,38 @@ reset. The register port crosses to the core by the four-phase level
 handshake of the interface document. Its request, acknowledge and
 interrupt levels pass through two-flop synchronizers. The held address,
 data and read data are qualified by them. Crossings are bounded by
-``set_max_delay -ignore_clock_latency`` of 1.0 ns with hold false paths,
-each with its reason in the constraints.
+``set_max_delay -ignore_clock_latency`` of one core period (1.0 or
+0.9375 ns) with hold false paths, each with its reason in the constraints.
+
+Speed grades
+------------
+
+The core clock is the CK of the processor's LPDDR5X memory, which comes in
+two speed grades. One RTL and one layout serve both, and each grade has
+its own sign-off configuration.
+
+============== ========== ============ =================================
+Grade          ``clk``    Crossings    Sign-off configuration
+============== ========== ============ =================================
+LPDDR5X-8000   1.0 ns     1.0 ns       ``signoff/attr_decoder.toml``
+LPDDR5X-8533   0.9375 ns  0.9375 ns    ``signoff/attr_decoder_8533.toml``
+============== ========== ============ =================================
+
+Everything else is the same in both grades: the outline, the 200 MHz test
+clock and the 100 MHz register port, the port budgets in absolute time,
+the uncertainties and derates, the drop limit, the SLVT share, skew and
+hold-buffer limits, the scan structure, and four cycles a point. The
+files ``constraints/grade_8000.sdc`` and ``constraints/grade_8533.sdc`` set
+the core period, which the core clock and the crossing bounds read, and
+the functional mode reads one of them first. The layout is built with the
+8533 grade's constraints, so the 8000 grade signs off a layout with 62.5
+ps more than it needs on every core path. You pick the grade with
+``make signoff GRADE=8533`` (the default is 8000).
+
+The SRAM power estimates of the requirements are given at full access on
+the 1.0 GHz clock. The 8533 grade's power configuration scales them by the
+clock ratio, to 3.2 mW for each 256x128 and 2.133 mW for each 256x64,
+because each access takes the same energy. In shift they stay at 0.1 mW.
 
 Scan
 ----
@@ -395,12 +429,35 @@ At 1.0 ns with 30 ps uncertainty, 5% derate on cells, nets and the
 unshared clock tree, and 100 to 140 ps of scan flop clock-to-output and
 setup at SS, a register-to-register stage has about 770 ps of logic and
 wire, and about 700 ps between two group trees that differ by the allowed
-skew. A macro read is planned at 320 ps at SS (its 218 ps typical figure
-times 1.45), so it goes straight into the wrapper's register. Every stream
+skew. At the 8533 grade's 0.9375 ns these become about 707 and 640 ps. A
+macro read is planned at 320 ps at SS (its 218 ps typical figure times
+1.45), so it goes straight into the wrapper's register. Every stream
 input except ``out_ready`` goes straight into a register (400 ps geometry,
 500 ps residual), ``out_ready`` is only the output register's load enable,
 and every stream output comes from a register (450 ps). The register port
 has 4 ns and the scan ports 2 ns.
+
+Threshold assignment
+--------------------
+
+The kit's three threshold flavors (RVT, LVT and SLVT) share each cell's
+footprint, so a change of flavor moves no cell and needs no new wire.
+Synthesis maps to all three. The layout then assigns thresholds cell by
+cell against setup slack, in ``flow/threshold_assign.tcl``, which selects
+the logic cells by query: every cell with a flavor except clock tree
+buffers, clock gates, hold cells and physical cells.
+
+* After the clock tree, before setup repair, every cell with less than
+  40 ps of slack steps one flavor down (RVT to LVT, LVT to SLVT), worst
+  slack first, while the SLVT share stays under 20% of cells. Repair then
+  sizes fewer cells up, which keeps the final utilization inside its
+  allowance.
+* On the routed design, with extracted wires, every cell with more than
+  60 ps of slack steps one flavor up, and a cell whose slack then falls
+  under 10 ps steps back, until none does. This returns leakage on the
+  paths that have time to spare, and a slower cell only adds hold slack.
+
+The SLVT share that sign-off allows is 28% of cells.
 
 Reference model
 ---------------

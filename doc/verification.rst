@@ -41,6 +41,11 @@ Run                What it checks
 Figures from ``test=workload`` at commit ``e916b1c``: ``lanes`` 8,
 ``point_cycles`` 4.000 and ``slice_cycles`` 11,328.
 
+Each speed grade's sign-off runs the bench with its own core period (1.0 ns
+or 0.9375 ns, from its design file), and ``make bench GRADE=8533`` does the
+same. The figures are counted in cycles, so they are the same in both
+grades.
+
 Coverage and mutants
 --------------------
 
@@ -166,8 +171,19 @@ Chain definition             ``make scan_check``: 16 chains in 4 groups,
 Reset from unknown state     ``make reset_xsim``: no control output unknown
                              after reset, in the four-state simulator, on the
                              RTL and the synthesized netlist
+Hold at FF, every mode       ``make hold_margin GRADE=...``: the worst hold
+                             slack of ``func``, ``shift`` and ``capture`` on
+                             the fast corner's wires that the grade's
+                             sign-off run extracted, which must not be
+                             negative
+View read-back               ``make views_readback``: each port's setup and
+                             hold slack of both grades' functional views in a
+                             one-instance wrapper against flat timing, within
+                             2 ps or a listed cause and bound
+                             (``flow/readback_known.txt``)
 Bad inputs                   ``make scan_check_test``, ``make scan_sim_test``,
-                             ``make reset_xsim_test``: each must fail
+                             ``make reset_xsim_test``, ``make targets_test``
+                             and ``make views_readback_test``: each must fail
 Planted faults               Sign-off's ``faults`` check, in a copy of the
                              project and its build: an unbalanced chain and
                              a chain ending on a synchronizer fail the chain

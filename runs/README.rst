@@ -79,3 +79,13 @@ without the macros (11,236 um2).
      - 0
      - 7,258
      - ``run06_release.rst``
+   * - 07
+     - cd8877e, c99f709
+     - Routed, ECO, release sign-off of both grades (clean build)
+     - +15.5 (8533), +78.0 (8000)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 7,284
+     - ``run07_grade_8533.rst``
