@@ -1,5 +1,9 @@
 # fawn-attr: point cloud attribute decoder
 
+**Release 1.1** (run 07, release commit `c99f709`, sign-off configurations
+of commit `c6abec6`): signed off in both speed grades, LPDDR5X-8000 and
+LPDDR5X-8533. What remains open is listed under Status.
+
 `attr_decoder` reconstructs the colors of MPEG G-PCC point cloud slices with
 the predicting transform, for an XR headset processor, between its geometry
 and entropy decoders. It builds the levels of detail from a slice's geometry
