@@ -9,6 +9,7 @@
     "rtl/sram_256x64.sv",
     "rtl/clock_ctrl.sv",
     "rtl/reg_port.sv",
+    "rtl/metal_revision.sv",
     "rtl/reg_file.sv",
     "rtl/stream_skid.sv",
     "rtl/lod_builder.sv",
@@ -44,7 +45,8 @@
       "+test=params",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=shift"
+      "+test=shift",
+      "+test=revision"
     ]
   },
   "spec": "doc/plan.rst",

@@ -103,6 +103,8 @@ Addr  Name           Access Default Fields
 0x06  ``IRQ_STATUS`` R/W1C  0       [0] slice done
 0x07  ``IRQ_ENABLE`` RW     0       [0] interrupt enable
 0x08  ``SLICES``     R      0       [15:0] slices completed, modulo 65,536
+0x09  ``REVISION``   R      0x100   [7:0] metal revision, [15:8] base-layer
+                                    revision
 ===== ============== ====== ======= =========================================
 
 ``POINTS``, ``LEVELS``, ``BASE`` and ``THRESHOLD`` are the shadow set. A
@@ -113,6 +115,14 @@ never the parameters of a slice that is already armed or running.
 prediction. Bits 8 and 9 are sticky and are cleared by writing 1 to them.
 Bit 2 is set by every write of ``POINTS`` and cleared when a start is
 accepted.
+
+``REVISION`` is a constant that tells software which revision of the block
+it runs on. Bits 15:8 hold the base-layer revision, which is 1 in release
+1.2 and changes only with a new set of base layers. Bits 7:0 hold the metal
+revision, which is 0 in release 1.2 and is raised by a change made in metal
+layers alone. Bits 31:16 read as 0. ``REVISION`` reads the same value in
+every state of the block: after either reset, while a slice runs and when
+it is idle. A write to it is acknowledged and changes no register.
 
 ``cfg_irq`` is high while ``IRQ_STATUS[0]`` and ``IRQ_ENABLE[0]`` are both
 set, delayed by the synchronizer into ``cfg_clk`` (two to three ``cfg_clk``

@@ -96,6 +96,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Keep both tie cells of each revision bit
+# The unused cell of a pair drives nothing, so dead logic removal would take it,
+# and tie fanout repair would replace the used one with a copy beside its load.
+set revision_cells 0
+foreach inst [$block getInsts] {
+  if {[string match "u_reg_file.u_metal_revision.*" [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr revision_cells
+  }
+}
+if {$revision_cells != 16} {
+  utl::error FLW 914 "Found $revision_cells revision tie cells, 16 expected."
+}
+
 # Apply the router's own settings
 if {[info exists ::env(ROUTER_SETTINGS_TCL)]} {
   source $::env(ROUTER_SETTINGS_TCL)

@@ -52,7 +52,7 @@ SYNTH_ENV = DESIGN_NAME=$(FLOW_DESIGN) \
   SET_RC_TCL=$(ASAP7_DIR)/setRC.tcl \
   SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
   SYNTH_CLOCK_GATE=ICGx1_ASAP7_75t_R \
-  SYNTH_KEEP_CELLS="*u_group_gate* *u_cfg_gate* *clock_ctrl*u_*mux*" \
+  SYNTH_KEEP_CELLS="*u_group_gate* *u_cfg_gate* *clock_ctrl*u_*mux* *u_metal_revision*" \
   SYNTH_EFFORT=medium \
   SYNTH_INCLUDE=$(PROJECT_ROOT)/rtl \
   SYNTH_RTL_FILES="$(strip $(FLOW_RTL_FILES))" \

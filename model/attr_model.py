@@ -11,6 +11,8 @@ WEIGHT_ONE = 65536
 WEIGHT_HALF = 32768
 COLOR_MAX = 1023
 RESIDUAL_BITS = 14
+BASE_REVISION = 1
+METAL_REVISION = 0
 
 
 @dataclasses.dataclass
@@ -186,6 +188,10 @@ def pack_residual(residuals, predictor):
 def pack_output(color, index, level, last):
     word = color[0] | (color[1] << 10) | (color[2] << 20)
     return word | (index << 30) | (level << 41) | (int(last) << 63)
+
+
+def revision_word(base=BASE_REVISION, metal=METAL_REVISION):
+    return ((base & 0xFF) << 8) | (metal & 0xFF)
 
 
 def pack_header(count, levels, base_size, threshold):

@@ -102,6 +102,16 @@ class LevelTest(unittest.TestCase):
         self.assertEqual(attr_model.point_levels(points, 1, 15), [0, 0, 0])
 
 
+class RevisionTest(unittest.TestCase):
+
+    def test_release_value(self):
+        self.assertEqual(attr_model.revision_word(), 0x100)
+
+    def test_metal_change_moves_low_byte_only(self):
+        self.assertEqual(attr_model.revision_word(metal=1), 0x101)
+        self.assertEqual(attr_model.revision_word(metal=1) >> 8, attr_model.BASE_REVISION)
+
+
 class CandidateTest(unittest.TestCase):
 
     def test_siblings(self):

@@ -1,6 +1,8 @@
 // Register file, core side
 
-module reg_file (
+module reg_file
+  import attr_pkg::*;
+(
   input  logic        clk,
   input  logic        rst,
   input  logic        req_level,
@@ -30,6 +32,7 @@ module reg_file (
   localparam logic [5:0] ADDR_IRQ_STATUS = 6'h06;
   localparam logic [5:0] ADDR_IRQ_ENABLE = 6'h07;
   localparam logic [5:0] ADDR_SLICES     = 6'h08;
+  localparam logic [5:0] ADDR_REVISION   = 6'h09;
 
   localparam logic [10:0] POINTS_DEFAULT    = 11'd2047;
   localparam logic [3:0]  LEVELS_DEFAULT    = 4'd15;
@@ -328,6 +331,16 @@ module reg_file (
     end
   end
 
+  // Revision cells
+  logic [7:0] metal_revision;
+
+  metal_revision #(
+    .WIDTH (8),
+    .VALUE (METAL_REVISION)
+  ) u_metal_revision (
+    .value (metal_revision)
+  );
+
   // Read mux
   logic [31:0] status_word;
   logic [31:0] read_word;
@@ -344,6 +357,7 @@ module reg_file (
       ADDR_IRQ_STATUS: read_word = {31'd0, irq_status_q};
       ADDR_IRQ_ENABLE: read_word = {31'd0, irq_enable_q};
       ADDR_SLICES:     read_word = {16'd0, slices_q};
+      ADDR_REVISION:   read_word = {16'd0, BASE_REVISION, metal_revision};
       default:         read_word = 32'd0;
     endcase
   end

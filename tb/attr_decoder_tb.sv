@@ -24,6 +24,10 @@ module attr_decoder_tb;
   localparam logic [5:0] ADDR_IRQ_STATUS = 6'h06;
   localparam logic [5:0] ADDR_IRQ_ENABLE = 6'h07;
   localparam logic [5:0] ADDR_SLICES = 6'h08;
+  localparam logic [5:0] ADDR_REVISION = 6'h09;
+
+  // revision of this release, base layers 1 and metal 0
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0100;
 
   // status fields
   localparam logic [31:0] ACTIVE = 32'h0000_0001;
@@ -674,6 +678,7 @@ module attr_decoder_tb;
       ADDR_IRQ_STATUS: return "IRQ_STATUS";
       ADDR_IRQ_ENABLE: return "IRQ_ENABLE";
       ADDR_SLICES:     return "SLICES";
+      ADDR_REVISION:   return "REVISION";
       default:         return $sformatf("address 0x%02h", address);
     endcase
   endfunction
@@ -1070,12 +1075,13 @@ module attr_decoder_tb;
     reg_write(ADDR_SLICES, 32'hFFFF_FFFF);
     reg_expect(ADDR_SLICES, 32'h0, "SLICES written");
 
-    // unlisted addresses
-    note("unlisted addresses");
+    // REVISION and the unlisted addresses
+    note("REVISION and unlisted addresses");
     for (int address = 9; address < 64; address++)
       reg_write(address[5:0], 32'hFFFF_FFFF);
     for (int address = 9; address < 64; address++)
-      reg_expect(address[5:0], 32'h0, "unlisted address");
+      reg_expect(address[5:0], address == 9 ? REVISION_VALUE : 32'h0,
+                 pick(address == 9, "REVISION written", "unlisted address"));
     reg_expect(ADDR_CONTROL, 32'h0, "after unlisted writes");
     reg_expect(ADDR_STATUS, POINTS_WRITTEN, "after unlisted writes");
     reg_expect(ADDR_IRQ_STATUS, 32'h0, "after unlisted writes");
@@ -1201,6 +1207,41 @@ module attr_decoder_tb;
                    core_reset_entry_time, core_reset_exit_time));
   endtask
 
+  // One core reset a given time after a REVISION read request. The read
+  // returns the revision whether the core performed it before the reset or
+  // after it, and a second read follows at once.
+  int revision_trials_after = 0;
+  int revision_trials_before = 0;
+
+  task automatic revision_core_reset_trial(input real offset);
+    logic [31:0] data;
+    bit completed;
+    bit after;
+    int ignored;
+
+    fork
+      cfg_access(1'b0, ADDR_REVISION, 32'h0, data, completed);
+      begin
+        while (cfg_req !== 1'b1)
+          @(cfg_req);
+        #(offset);
+        pulse_core_reset(long_reset_cycles(), -1, ignored);
+      end
+    join
+    after = completed && cfg_ack_time > core_reset_exit_time;
+    if (!after && cfg_ack_time > core_reset_entry_time + ACK_GRACE)
+      fail("access acknowledged while the core was in reset");
+    if (after)
+      revision_trials_after = revision_trials_after + 1;
+    else
+      revision_trials_before = revision_trials_before + 1;
+    register_checks = register_checks + 1;
+    if (data !== REVISION_VALUE)
+      fail($sformatf("REVISION read with a core reset %0.1f ns after the request: 0x%08h, expected 0x%08h",
+                     offset, data, REVISION_VALUE));
+    reg_expect(ADDR_REVISION, REVISION_VALUE, "read after a core reset across a REVISION read");
+  endtask
+
   // run: core reset alone
   task automatic run_core_reset();
     int entry;
@@ -1244,6 +1285,7 @@ module attr_decoder_tb;
                      data, pick(after, "after", "before")));
     expect_irq(1'b0, core_reset_entry_time, "core reset");
     check_defaults("after a core reset in ingest");
+    reg_expect(ADDR_REVISION, REVISION_VALUE, "after a core reset in ingest");
 
     // the restarted slice
     run_sequence(restart, restart);
@@ -1261,7 +1303,21 @@ module attr_decoder_tb;
     reg_expect(ADDR_POINTS, 32'd5, "write in the first cycle after a core reset");
     reg_expect(ADDR_STATUS, POINTS_WRITTEN, "after a core reset in prediction");
     reg_expect(ADDR_SLICES, 32'h0, "after a core reset in prediction");
+    reg_expect(ADDR_REVISION, REVISION_VALUE, "after a core reset in prediction");
     run_sequence(restart, restart);
+
+    // core reset in ingest, then a REVISION read in the first cycle after it
+    entry = add_entry(0);
+    write_parameters(entry);
+    start_entry(entry);
+    while (!(geom_entry == entry && geom_index >= 150))
+      @(negedge clk);
+    note("core reset in ingest, then a REVISION read");
+    pulse_core_reset(3, 0, restart);
+    reg_expect(ADDR_REVISION, REVISION_VALUE, "read in the first cycle after a core reset");
+    reg_expect(ADDR_STATUS, 32'h0, "after a core reset before a REVISION read");
+    run_sequence(restart, restart);
+    reg_expect(ADDR_REVISION, REVISION_VALUE, "after the slice that followed a core reset");
 
     // requests in flight at each phase of the handshake
     note("core resets across register accesses");
@@ -1273,6 +1329,15 @@ module attr_decoder_tb;
                    core_trials_before, core_trials_after));
     if (core_trials_after == 0 || core_trials_before == 0)
       fail("the core reset trials did not cover both outcomes");
+
+    // REVISION reads in flight at each phase of the handshake
+    note("core resets across REVISION reads");
+    for (int step = 0; step < 16; step++)
+      revision_core_reset_trial(3.0 * step);
+    note($sformatf("%0d REVISION reads acknowledged before a core reset took them, %0d after it",
+                   revision_trials_before, revision_trials_after));
+    if (revision_trials_after == 0 || revision_trials_before == 0)
+      fail("the REVISION core reset trials did not cover both outcomes");
 
     // a last slice after all resets
     entry = add_entry(0);
@@ -1325,6 +1390,47 @@ module attr_decoder_tb;
     end
   endtask
 
+  int revision_trials_repeated = 0;
+
+  // One register port reset a number of cfg_clk cycles after a REVISION
+  // request. REVISION is read in the first cycle after the reset, and the
+  // access is repeated if it saw no acknowledge. A write must leave it as is.
+  task automatic revision_cfg_reset_trial(input bit write, input int offset, input logic [31:0] value);
+    logic [31:0] data;
+    bit completed;
+
+    fork
+      cfg_access(write, ADDR_REVISION, value, data, completed);
+      begin
+        while (cfg_req !== 1'b1)
+          @(cfg_req);
+        repeat (offset) @(negedge cfg_clk);
+        pulse_cfg_reset(3);
+      end
+    join
+    if (!completed)
+      revision_trials_repeated = revision_trials_repeated + 1;
+    note($sformatf("port reset %0d cycles after a REVISION %s: %s", offset, pick(write, "write", "read"),
+                   pick(completed, "acknowledged before it", "repeated after it")));
+    reg_expect(ADDR_REVISION, REVISION_VALUE, "read in the first cycle after a port reset");
+    if (completed && !write) begin
+      register_checks = register_checks + 1;
+      if (data !== REVISION_VALUE)
+        fail($sformatf("REVISION read before a port reset: 0x%08h, expected 0x%08h", data, REVISION_VALUE));
+    end
+    if (!completed) begin
+      cfg_access(write, ADDR_REVISION, value, data, completed);
+      if (write)
+        reg_expect(ADDR_REVISION, REVISION_VALUE, "write repeated after a port reset");
+      else begin
+        register_checks = register_checks + 1;
+        if (data !== REVISION_VALUE)
+          fail($sformatf("REVISION read repeated after a port reset: 0x%08h, expected 0x%08h",
+                         data, REVISION_VALUE));
+      end
+    end
+  endtask
+
   // run: register port reset alone
   task automatic run_cfg_reset();
     int entry;
@@ -1363,6 +1469,17 @@ module attr_decoder_tb;
     repeat (3) @(negedge cfg_clk);
     irq_write(ADDR_IRQ_STATUS, 32'h1, 1'b0, "IRQ_STATUS cleared");
     reg_write(ADDR_IRQ_ENABLE, 32'h0);
+
+    // port resets around REVISION reads and writes while idle
+    note("port resets across REVISION accesses");
+    for (int offset = 1; offset <= 10; offset++) begin
+      revision_cfg_reset_trial(1'b0, offset, 32'h0);
+      revision_cfg_reset_trial(1'b1, offset, ~(32'h1 << offset));
+    end
+    note($sformatf("%0d REVISION accesses acknowledged before a port reset, %0d repeated after it",
+                   20 - revision_trials_repeated, revision_trials_repeated));
+    if (revision_trials_repeated == 0)
+      fail("no port reset caught a REVISION access in flight");
 
     // port resets across start writes, each followed by a repeated start
     note("port resets across start writes");
@@ -1403,6 +1520,162 @@ module attr_decoder_tb;
                      offset, pick(status == (ACTIVE | INGEST), "performed", "not performed")));
     end
     note($sformatf("%0d of 8 starts were performed before the port reset", performed));
+    reg_expect(ADDR_REVISION, REVISION_VALUE, "after the port resets across start writes");
+  endtask
+
+  // registers read around each REVISION write
+  localparam int READABLE_COUNT = 8;
+  localparam int REVISION_PATTERNS = 67;
+
+  logic [31:0] register_snapshot [0:READABLE_COUNT-1];
+  int          revision_writes = 0;
+
+  function automatic logic [5:0] readable_address(input int index);
+    case (index)
+      0:       return ADDR_POINTS;
+      1:       return ADDR_LEVELS;
+      2:       return ADDR_BASE;
+      3:       return ADDR_THRESHOLD;
+      4:       return ADDR_STATUS;
+      5:       return ADDR_IRQ_STATUS;
+      6:       return ADDR_IRQ_ENABLE;
+      default: return ADDR_SLICES;
+    endcase
+  endfunction
+
+  // Data written to REVISION: all ones, zero, the complement of the
+  // revision, then a walking one and a walking zero over bits 0 to 31.
+  function automatic logic [31:0] revision_pattern(input int index);
+    if (index == 0)
+      return 32'hFFFF_FFFF;
+    if (index == 1)
+      return 32'h0;
+    if (index == 2)
+      return ~REVISION_VALUE;
+    if (index < 35)
+      return 32'h1 << (index - 3);
+    return ~(32'h1 << (index - 35));
+  endfunction
+
+  task automatic take_snapshot(input string what);
+    for (int index = 0; index < READABLE_COUNT; index++)
+      reg_read(readable_address(index), register_snapshot[index]);
+    check_status(register_snapshot[4], what);
+    note($sformatf("%s: POINTS %0d, LEVELS %0d, BASE %0d, THRESHOLD %0d, STATUS 0x%03h, IRQ_STATUS %0d, IRQ_ENABLE %0d, SLICES %0d",
+                   what, register_snapshot[0], register_snapshot[1], register_snapshot[2], register_snapshot[3],
+                   register_snapshot[4], register_snapshot[5], register_snapshot[6], register_snapshot[7]));
+  endtask
+
+  // Write REVISION once, then read it and every other register back
+  task automatic revision_write(input logic [31:0] value, input string what);
+    logic [31:0] ignored;
+    bit completed;
+    string context_text;
+
+    context_text = $sformatf("%s, 0x%08h written to REVISION", what, value);
+    cfg_access(1'b1, ADDR_REVISION, value, ignored, completed);
+    revision_writes = revision_writes + 1;
+    register_checks = register_checks + 1;
+    if (!completed)
+      fail($sformatf("%s: write not acknowledged", context_text));
+    reg_expect(ADDR_REVISION, REVISION_VALUE, context_text);
+    for (int index = 0; index < READABLE_COUNT; index++)
+      reg_expect(readable_address(index), register_snapshot[index], context_text);
+  endtask
+
+  // Write the first three patterns and every stride-th walking pattern.
+  // A stride of 1 writes all of them.
+  task automatic revision_write_patterns(input int stride, input string what);
+    int writes;
+    take_snapshot(what);
+    writes = 0;
+    for (int index = 0; index < REVISION_PATTERNS; index = index < 3 ? index + 1 : index + stride) begin
+      revision_write(revision_pattern(index), what);
+      writes = writes + 1;
+    end
+    note($sformatf("%s: %0d REVISION writes, each followed by reads of REVISION and the 8 other registers",
+                   what, writes));
+  endtask
+
+  // Poll the phases of the running slice until prediction. Each round
+  // writes and reads REVISION between two STATUS reads, and counts for a
+  // phase when both STATUS reads show that phase.
+  task automatic revision_phases();
+    logic [31:0] first_status;
+    logic [31:0] second_status;
+    int rounds [0:3];
+    int polls;
+
+    for (int phase = 0; phase < 4; phase++)
+      rounds[phase] = 0;
+    polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, first_status);
+      misc_random = shuffle(misc_random);
+      reg_write(ADDR_REVISION, misc_random);
+      reg_expect(ADDR_REVISION, REVISION_VALUE, $sformatf("phase %0d, 0x%08h written to REVISION",
+                                                           first_status[5:4], misc_random));
+      reg_read(ADDR_STATUS, second_status);
+      check_status(first_status, "phase poll");
+      check_status(second_status, "phase poll");
+      if (first_status[5:4] == 2'd0 || second_status[5:4] == 2'd0)
+        fail($sformatf("slice not active in a phase poll: STATUS 0x%08h, then 0x%08h", first_status, second_status));
+      else if (second_status[5:4] < first_status[5:4])
+        fail($sformatf("phase went back from %0d to %0d across a REVISION read", first_status[5:4], second_status[5:4]));
+      if (second_status[5:4] == first_status[5:4])
+        rounds[second_status[5:4]] = rounds[second_status[5:4]] + 1;
+      polls = polls + 1;
+    end while (rounds[3] == 0 && polls < 2000);
+    note($sformatf("REVISION read within one phase in %0d polls: ingest %0d, ordering %0d, prediction %0d times",
+                   polls, rounds[1], rounds[2], rounds[3]));
+    if (rounds[1] == 0 || rounds[2] == 0 || rounds[3] == 0)
+      fail("REVISION was not read within each of ingest, ordering and prediction");
+  endtask
+
+  // run: REVISION in every state of a slice, and writes to it
+  task automatic run_revision();
+    int entry;
+
+    load_case("params_old");
+    reset_both();
+    reg_expect(ADDR_REVISION, REVISION_VALUE, "first access after both resets");
+
+    // idle with the defaults
+    note("REVISION writes while idle after reset");
+    revision_write_patterns(1, "idle after reset");
+
+    // a slice held in ingest by the geometry stream
+    entry = add_entry(0);
+    write_parameters(entry);
+    reg_write(ADDR_IRQ_ENABLE, 32'h1);
+    geom_enable = 1'b0;
+    out_enable = 1'b0;
+    start_entry(entry);
+    reg_expect(ADDR_STATUS, ACTIVE | INGEST, "slice held in ingest");
+    reg_expect(ADDR_REVISION, REVISION_VALUE, "slice held in ingest");
+    note("REVISION writes in ingest");
+    revision_write_patterns(8, "ingest");
+
+    // every phase, then held in prediction by the color stream
+    note("REVISION across the phases of the slice");
+    geom_enable = 1'b1;
+    revision_phases();
+    reg_expect(ADDR_STATUS, ACTIVE | PREDICTION, "slice held in prediction");
+    note("REVISION writes in prediction");
+    revision_write_patterns(8, "prediction");
+
+    // release the colors and check the slice end
+    out_enable = 1'b1;
+    wait_done(entry + 1);
+    expect_irq(1'b1, slice_end_time[entry], "end of the slice");
+    reg_expect(ADDR_REVISION, REVISION_VALUE, "after the slice");
+    reg_expect(ADDR_SLICES, 32'h1, "after the slice");
+    reg_expect(ADDR_IRQ_STATUS, 32'h1, "after the slice");
+
+    // idle with the interrupt raised
+    note("REVISION writes while idle after the slice");
+    revision_write_patterns(1, "idle after the slice");
+    note($sformatf("%0d REVISION writes in all", revision_writes));
   endtask
 
   // Enter test mode with a register request raised, shift, capture and
@@ -1565,6 +1838,7 @@ module attr_decoder_tb;
       "core_reset":   run_core_reset();
       "cfg_reset":    run_cfg_reset();
       "shift":        run_shift();
+      "revision":     run_revision();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
