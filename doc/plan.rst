@@ -187,7 +187,7 @@ Module                 Job
 ``clock_ctrl``         Clock muxes, group clock gates, shift phase
                        counter, reset synchronizers
 Wrappers               ``sram_256x128``, ``sram_256x64``, ``clock_gate``,
-                       ``clock_mux``, ``sync_cell``
+                       ``clock_mux``, ``sync_cell``, ``metal_revision``
 ====================== ====================================================
 
 Size
@@ -458,6 +458,102 @@ buffers, clock gates, hold cells and physical cells.
   paths that have time to spare, and a slower cell only adds hold slack.
 
 The SLVT share that sign-off allows is 28% of cells.
+
+Spare cells and revision register
+---------------------------------
+
+The base layers carry spare gates spread over the core, so that a logic
+fix found after they are taped out can be made in the metal layers alone,
+and a revision register whose low byte such a fix changes.
+
+Revision register
+~~~~~~~~~~~~~~~~~
+
+``REVISION`` (address 0x09, read-only) gives the base-layer revision in
+bits 15:8 and the metal revision in bits 7:0. The base-layer revision is
+the RTL constant ``BASE_REVISION`` in ``attr_pkg``, 1 in release 1.2. Each
+bit of the metal revision comes from ``metal_revision``, which places a
+tie-high and a tie-low cell of the kit side by side for the bit and wires
+the bit to one of them, as its ``VALUE`` parameter says (0 in release
+1.2). Both cells are kept by synthesis and by the floorplan, and the
+placement stage fixes each pair beside the read multiplexer that the bit
+feeds. A metal fix moves a bit's net from one cell of its pair to the
+other in M1 and V1, so the base layers do not change. The register has no
+flop, and a write to it changes nothing.
+
+Spare cell clusters
+~~~~~~~~~~~~~~~~~~~
+
+A cluster holds the cells that the likely fixes need: inverters and
+buffers to correct a polarity or a drive, NAND, NOR and AND-OR or OR-AND
+gates to add a term to an enable or a select, an XOR for a compare or a
+parity, and a scan flop of the kind that the design uses for a fix that
+needs state. Every cell is RVT, so a fix can still trade threshold for
+speed by a swap in the same footprint, which is also a base-layer change
+and is not counted on.
+
+================ ===== ===============================================
+Cell             Count Use
+================ ===== ===============================================
+``INVx2``        2     Polarity, short delay
+``BUFx2``        1     Drive, repeater on a long fix wire
+``NAND2x1``      2     Gate a term, AND with an inverter
+``NOR2x1``       2     Gate a term, OR with an inverter
+``AO22x1``       1     Two-input select or an added product term
+``OA22x2``       1     OR-AND term of an enable
+``XOR2x1``       1     Compare, parity, conditional inversion
+``SDFHx1``       1     Added state, as the design's scan flops
+``TIELOx1``      1     Ties every input of the cluster
+================ ===== ===============================================
+
+A cluster is 1.40 um2, two rows of 2.65 um. Every input, the flop's clock,
+data, scan enable and scan input among them, is tied to the cluster's
+tie-low cell, so no spare switches and none is timed. Outputs are left
+open. The spare flop joins no scan chain, because a fix that uses it must
+also decide its place in a chain, and its clock pin is tied until then.
+
+The clusters are placed by rule after global placement, where the logic
+is, and fixed before detailed placement. The core is divided into tiles of
+21.6 um. Each tile gets one cluster for every 130 um2 of placed logic, or
+every 90 um2 where registers of the lane array, the nearest-three compare
+and the predictor are the majority of its named cells, rounded to the
+nearest whole number. These units hold the fixed loop and the 8533
+grade's worst paths, where a fix can spend the least wire, so they get the
+densest clusters. A tile's cells are split into as many strips of equal
+count along x as it has clusters, and each cluster goes to the free spot
+nearest the centroid of its strip with the fewest cells over it. Then,
+while any logic cell lies farther than 18 um from every cluster, a
+cluster is added at the centroid of the far cells around the farthest one.
+Cells that global placement left over a macro are not counted, because
+legalization moves them.
+
+The longest distance from a cell of the synthesized logic to the centre
+of its nearest cluster is held to 20 um (Manhattan) on the final layout,
+from the wire delay that a fix can spend. Buffers, ties and clock cells
+that the layout adds are not where a fix is made, so their distance is
+reported but not bound. A fix that reroutes a net through a spare adds
+up to twice that distance of M2 and M3 wire. At 0.173 fF and 32 ohm per um,
+40 um of wire is 6.9 fF, which an x1 NAND at SS (about 6.4 ps/fF) drives in
+about 44 ps, plus 4.5 ps of wire delay, about 49 ps or 5% of 0.9375 ns.
+A fix on a path with that much slack, beside the spare gate's own delay,
+can therefore use its nearest cluster. The rule is planned at 18 um to
+leave room for the cells that legalization moves. The
+spares take about 1.5% of the standard cell area.
+
+The names of the spare cells begin with ``spare_c`` and the cluster's
+number, which a later fix and its sign-off can match. Gates and tie cells
+are marked dont_touch, and the tie nets too, so that repair neither sizes
+nor buffers them. The flops are not, because the clock tree builder stops
+at a dont_touch flop. The project's spare check (``make spares``) holds
+the final layout to the plan that the placement stage writes: every spare
+at its planned place and fixed, every input on its cluster's tie cell, no
+output loaded, each revision bit a fixed pair driving from one cell, the
+spares' share of cell area between 1% and 2%, and the longest distance.
+``make spares_test`` shows that it fails on a moved spare, an untied input,
+a loaded output and a revision bit driven from both of its cells.
+The final-utilization allowance of the floorplan target rises by the
+share of the core that the spare and revision cells take, and by nothing
+else.
 
 Reference model
 ---------------

@@ -52,6 +52,15 @@ check_setup -verbose {*}$setup_checks > $setup_report
 set report [open $setup_report]
 set setup_text [read $report]
 close $report
+
+# Leave out the spare flops, whose clock pins are tied low until a metal fix uses them
+set spare_pins [regexp -all -line {^\s+spare_c\d+_flop/CLK$} $setup_text]
+if {[regexp -line {^Warning: There are (\d+) unclocked register/latch pins\.$} $setup_text -> unclocked]
+    && $unclocked == $spare_pins} {
+  regsub -all -line {^\s+spare_c\d+_flop/CLK\n?} $setup_text "" setup_text
+  regsub -line {^Warning: There are \d+ unclocked register/latch pins\.\n?} $setup_text "" setup_text
+  puts "check_setup: $spare_pins spare flops with tied clocks left out"
+}
 if {[string trim $setup_text] ne ""} {
   puts $setup_text
   fail "check_setup reports unconstrained objects"

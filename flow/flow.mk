@@ -6,6 +6,8 @@ include $(PROJECT_ROOT)/tools/tools.mk
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS ?= 8
 PYTHON ?= python3
+# A Python with the KLayout module, for the spare cell picture
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 FLOW_DESIGN = attr_decoder
 SYNTH_DIR = $(PROJECT_ROOT)/build/synth
@@ -81,7 +83,7 @@ define content_stamp
 endef
 
 FLOOR_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,config.mk floorplan.tcl pins.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl)
-PLACE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,global_place_post.tcl scan_groups.tcl detail_place_post.tcl)
+PLACE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,global_place_post.tcl scan_groups.tcl spare_cells.tcl detail_place_post.tcl)
 
 .PHONY: synth unit_counts floorplan global_place place flow_check flow_check_test place_report FORCE
 
@@ -253,16 +255,20 @@ $(ECO_RESULTS)/6_final.gds: $(STAMP_DIR)/eco.hash
 
 eco: $(ECO_RESULTS)/6_final.gds
 
-# Layout for sign-off, its picture and its placement density
+# Layout for sign-off, its picture and its placement density. The GDS merge stamps
+# the date into the file, so the dates are fixed to let a rebuild give the same bytes.
 $(FLOW_DIR)/final.gds: $(ECO_RESULTS)/6_final.gds
 	cp $(ECO_RESULTS)/6_final.def $(FLOW_DIR)/final.def
 	cp $(ECO_RESULTS)/6_final.gds $(FLOW_DIR)/final.gds
+	$(PYTHON) $(PROJECT_ROOT)/scripts/gds_fixed_dates.py $(FLOW_DIR)/final.gds
 	QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=eco run OPENROAD_EXE=$(shell command -v openroad) \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=6_picture PICTURE_ROUTED=1 PICTURE_WIDTH=640 \
 	  PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE=$(FLOW_DIR)/final.png
 	QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=eco run OPENROAD_EXE=$(shell command -v openroad) \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=6_density PICTURE_DENSITY=1 PICTURE_WIDTH=640 \
 	  PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE=$(FLOW_DIR)/density.png
+	$(KLAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/spare_picture.py $(FLOW_DIR)/final.def --lef $(SYNTH_LEF_FILES) \
+	  --out $(FLOW_DIR)/spares.png --width 640
 
 layout: $(FLOW_DIR)/final.gds
 
