@@ -27,6 +27,11 @@ echo "== flow through global placement"
 make --no-print-directory FLOW_THREADS=$threads flow_check
 make --no-print-directory FLOW_THREADS=$threads flow_check_test
 
+# Hold the spare and revision cells to their plan
+echo "== spare cells"
+make --no-print-directory spares SPARE_DEF=$placed_def
+make --no-print-directory spares_test SPARE_DEF=$placed_def
+
 # Hold the stitched chains to the scan targets
 echo "== scan chains"
 make --no-print-directory FLOW_THREADS=$threads scan_check

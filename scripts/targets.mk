@@ -32,7 +32,7 @@ SKEW_RUN = PLATFORM_DIR=$(TARGETS_PLATFORM) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) SKEW_
 # The skew run prints many library notes, so only its figures are shown.
 SKEW_LINES = -e 'sinks' -e 'first ' -e 'FAIL' -e 'PASS' -e 'shifts with' -e 'outside the groups'
 
-.PHONY: signoff_inputs macro_libs bumps bumps_check bumps_update signoff_validate targets targets_test setup_classes leakage hold_margin
+.PHONY: signoff_inputs macro_libs bumps bumps_check bumps_update signoff_validate targets targets_test setup_classes leakage hold_margin spares spares_test
 
 # Macro Liberty without power groups, read by sign-off
 KIT_MACRO_LIBS = $(TARGETS_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(TARGETS_PLATFORM)/lib/NLDM/fakeram_256x64.lib
@@ -177,3 +177,27 @@ targets_test: $(FINAL_SPEF)
 	  LEAKAGE_REPORT=$(BAD_TARGETS_DIR)/leakage.txt $(LEAKAGE_RUN); \
 	expect_line leakage_no_layout "FAIL  .*missing.def is missing"; \
 	echo "Bad inputs: 8 failed as expected, and the good cell case passed"
+
+# Spare and revision cells, against the plan that the placement stage wrote
+SPARE_PLAN ?= build/flow/results/asap7/attr_decoder/base/3_3_spares.tsv
+SPARE_DEF ?= $(FINAL_DEF)
+SPARE_SYNTH ?= build/synth/attr_decoder.v
+CHECK_SPARES = $(PYTHON) $(TARGETS_ROOT)/scripts/check_spares.py
+spares:
+	@cd $(TARGETS_ROOT) && $(CHECK_SPARES) $(SPARE_DEF) --plan $(SPARE_PLAN) --synth $(SPARE_SYNTH) --lef $(TARGET_LEFS)
+
+# The spare check must fail on a moved spare, an untied input, a loaded output and a
+# revision bit driven from both cells
+BAD_SPARES_DIR = $(TARGETS_DIR)/bad_spares
+spares_test:
+	@mkdir -p $(BAD_SPARES_DIR)
+	@cd $(TARGETS_ROOT) && $(PYTHON) scripts/spare_faults.py $(SPARE_DEF) --out $(BAD_SPARES_DIR) && \
+	for case in moved untied loaded revision_both; do \
+	  echo "Expecting the spare check to fail on $$case"; \
+	  if $(CHECK_SPARES) $(BAD_SPARES_DIR)/$$case.def --plan $(SPARE_PLAN) --synth $(SPARE_SYNTH) --lef $(TARGET_LEFS) \
+	      > $(BAD_SPARES_DIR)/$$case.log 2>&1; then \
+	    echo "FAIL: $$case passed"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(BAD_SPARES_DIR)/$$case.log; \
+	done
+	@echo "Bad spare layouts: 4 failed as expected"
