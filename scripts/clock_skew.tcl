@@ -166,7 +166,7 @@ if {$mode eq "func"} {
     finish
   }
 
-  # Trace an enable back through buffers to the net of its logic
+  # Trace an enable back through buffers, delay buffers among them, to the net of its logic
   proc enable_source {net} {
     while {1} {
       set driver ""
@@ -175,7 +175,7 @@ if {$mode eq "func"} {
           set driver $iterm
         }
       }
-      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
         return $net
       }
       set net [[[$driver getInst] findITerm A] getNet]
@@ -183,7 +183,7 @@ if {$mode eq "func"} {
   }
 
   # A gate whose enable comes from a group gate's enable logic shifts with that group.
-  # Repair may put a buffer between the two enables.
+  # Repair may put a buffer or a delay buffer between the two enables.
   set other_gates {}
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]] && [lsearch [dict values $gates] $inst] < 0} {
