@@ -260,6 +260,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 $(FLOW_DIR)/final.gds: $(ECO_RESULTS)/6_final.gds
 	cp $(ECO_RESULTS)/6_final.def $(FLOW_DIR)/final.def
 	cp $(ECO_RESULTS)/6_final.gds $(FLOW_DIR)/final.gds
+	cp $(ECO_RESULTS)/6_final.v $(FLOW_DIR)/final.v
 	$(PYTHON) $(PROJECT_ROOT)/scripts/gds_fixed_dates.py $(FLOW_DIR)/final.gds
 	QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=eco run OPENROAD_EXE=$(shell command -v openroad) \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=6_picture PICTURE_ROUTED=1 PICTURE_WIDTH=640 \
@@ -272,6 +273,18 @@ $(FLOW_DIR)/final.gds: $(ECO_RESULTS)/6_final.gds
 
 layout: $(FLOW_DIR)/final.gds
 
+# Base layers of a release: the checksums of the final DEF, netlist and GDS. A metal-only
+# fix starts from the layout that `make layout` rebuilds, and base_check shows that it
+# is the release's, byte for byte.
+BASE_FILES = final.def final.v final.gds
+BASE_SUMS ?= $(PROJECT_ROOT)/runs/base_layers.sha256
+base_sums: $(FLOW_DIR)/final.gds
+	cd $(FLOW_DIR) && sha256sum $(BASE_FILES) > $(BASE_SUMS)
+	@cat $(BASE_SUMS)
+
+base_check: $(FLOW_DIR)/final.gds
+	cd $(FLOW_DIR) && sha256sum -c $(BASE_SUMS)
+
 include $(PROJECT_ROOT)/flow/views.mk
 
-.PHONY: cts global_route route final eco layout
+.PHONY: cts global_route route final eco layout base_sums base_check

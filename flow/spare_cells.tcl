@@ -260,9 +260,11 @@ proc make_cluster {x y kind key} {
     row_height row_height block_width block_width dbu dbu plan plan spare_area spare_area cluster cluster
   set block [ord::get_db_block]
   set name [format "spare_c%03d" $cluster]
+
+  # Name the tie net apart from the tie cell, since a parasitics file maps both names alike
   set block_height [expr {[llength $spare_rows] * $row_height}]
   lassign [free_spot $x $y $block_width $block_height] left bottom
-  set tie_net [odb::dbNet_create $block ${name}_tie]
+  set tie_net [odb::dbNet_create $block ${name}_low]
   $tie_net setSigType SIGNAL
   set row_y $bottom
   set members {}
