@@ -248,6 +248,18 @@ Every port except the clocks                 ``test_clk`` 2 ns             shift
 synchronizer. Every stream input except ``out_ready`` goes straight into a
 register, and every stream output comes from one.
 
+Revision register
+-----------------
+
+``REVISION`` (register port address 0x09) reads 0x0000_0100 in release
+1.2: base-layer revision 1 in bits 15:8 and metal revision 0 in bits 7:0.
+Software can read it at any time, and a write to it changes nothing. A
+later fix made in the metal layers alone, on the spare cells that these
+base layers carry, raises the metal revision and changes only bits 7:0.
+A new set of base layers raises bits 15:8. The block's outline, pins,
+views and base layers stay those of release 1.2 under a metal-only fix,
+and its new timing views replace the old ones.
+
 Known limits
 ------------
 

@@ -29,13 +29,19 @@ Run                What it checks
 ``backpressure``   Random ``out_ready`` and valid gaps, valid dropping
                    before a transfer, a long color stall.
 ``params``         Parameter writes in mid-slice, start outcomes, STATUS,
-                   IRQ, SLICES, defaults, unlisted addresses.
+                   IRQ, SLICES, defaults, ``REVISION`` and unlisted addresses.
 ``core_reset``     Core reset in ingest and in prediction, and across a
-                   register access at each phase.
+                   register access at each phase, ``REVISION`` read in the
+                   first cycle after a core reset and across one.
 ``cfg_reset``      Register port reset at each phase of an access and of a
-                   start.
+                   start, and across a ``REVISION`` read or write, with a
+                   read in the first cycle after the reset.
 ``shift``          Test mode with shift and capture, no transfer on any
                    port, group 0 shifting, then both resets and a slice.
+``revision``       ``REVISION`` after both resets, in each phase of a slice
+                   and after it, and 156 writes to it, after each of which
+                   it and every other register read as before, while the
+                   slice still decodes correctly.
 ================== ==========================================================
 
 Figures from ``test=workload`` at commit ``e916b1c``: ``lanes`` 8,
@@ -49,10 +55,19 @@ grades.
 Coverage and mutants
 --------------------
 
-Sign-off's coverage check gave 100% of the RTL's lines (921) and branches
-(518). Its mutant check, with the default draw, caught 26 of 30 mutants
-over all modules (bar 26) and 18 of 20 in control logic (bar 14). The six
-survivors cannot change any port under any input, so no bench case can
+Sign-off's coverage check gave 100% of the RTL's lines (922) and branches
+(519) in both grades, with the ``revision`` run (release 1.2). The check
+holds RTL with no procedure to toggles, and its report for this RTL has no
+toggle item, so the constant bits of ``metal_revision`` are neither counted
+nor excluded. The ``revision`` run checks their value through
+``REVISION``. Its mutant check, with the default draw, caught 26 of 30 mutants
+over all modules (bar 26) and 18 of 20 in control logic (bar 14), the same
+mutants and verdicts as in release 1.1. The draw put no mutant on the
+``REVISION`` read or in ``metal_revision``, so the mutant check says nothing
+about the new code. Scratch copies of the RTL with the metal revision set to
+1, with ``REVISION`` read one bit too high, and with a write to it that also
+writes ``POINTS`` each made the ``revision`` run fail in Verilator and in
+the four-state simulator. The six survivors cannot change any port under any input, so no bench case can
 catch them. The check's own proof gave no verdict for them.
 
 ``make mutant-proofs`` settles what a formal proof could settle. For each
