@@ -12,6 +12,8 @@ GROUPS = 4
 BALANCE = 0.05
 GROUP_GATE = re.compile(r"^u_clock_ctrl\.u_group_gate\\?\[(\d)\\?\]\.u_gate\.u_icg$")
 CFG_GATE = "u_clock_ctrl.u_cfg_gate.u_icg"
+# Spare flops belong to no chain until a metal fix uses them, and their clocks are tied.
+SPARE_FLOP = re.compile(r"^spare_c\d+_flop$")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 MAX_DEPTH = 200
 
@@ -197,9 +199,15 @@ def check(chains, design):
                 faults.append(f"chain {chain['chain']}: {flop} is not in the DEF")
             elif not master.startswith("SDFH"):
                 faults.append(f"chain {chain['chain']}: {flop} is a {master}")
+    spares = 0
     for instance, master in design.masters.items():
-        if master.startswith("SDFH") and instance not in placed:
+        if SPARE_FLOP.match(instance):
+            spares += 1
+            if instance in placed:
+                faults.append(f"spare flop {instance} is in chain {placed[instance]}")
+        elif master.startswith("SDFH") and instance not in placed:
             faults.append(f"scan flop {instance} is in no chain")
+    print(f"{spares} spare flops, in no chain")
     if faults:
         return faults
 
