@@ -19,6 +19,8 @@ PREFIXES = {"search": "dut.u_search.", "fetch": "dut.u_search.u_fetch.", "neares
 BOXES = """(* blackbox *) module ICGx2_ASAP7_75t_R(input CLK, input ENA, input SE, output GCLK); endmodule
 (* blackbox *) module INVx1_ASAP7_75t_R(input A, output Y); endmodule
 (* blackbox *) module AO22x2_ASAP7_75t_R(input A1, input A2, input B1, input B2, output Y); endmodule
+(* blackbox *) module TIEHIx1_ASAP7_75t_R(output H); endmodule
+(* blackbox *) module TIELOx1_ASAP7_75t_R(output L); endmodule
 (* blackbox *) module fakeram_256x128(output [127:0] rd_out, input [7:0] addr_in, input we_in,
   input [127:0] wd_in, input clk, input ce_in); endmodule
 (* blackbox *) module fakeram_256x64(output [63:0] rd_out, input [7:0] addr_in, input we_in,
@@ -29,7 +31,7 @@ BOXES = """(* blackbox *) module ICGx2_ASAP7_75t_R(input CLK, input ENA, input S
   input [31:0] read_data, input irq_level); endmodule
 """
 BOX_CELLS = ["fakeram_256x64", "fakeram_256x128", "reg_port", "ICGx2_ASAP7_75t_R", "INVx1_ASAP7_75t_R",
-             "AO22x2_ASAP7_75t_R"]
+             "AO22x2_ASAP7_75t_R", "TIEHIx1_ASAP7_75t_R", "TIELOx1_ASAP7_75t_R"]
 
 # Functional mode: test ports low, register port clock stopped behind its box.
 TOP = """module proof_top (
