@@ -14,7 +14,7 @@ attr_decoder-dense,period_ns,1
 attr_decoder-dense,power_mw,39.1192
 attr_decoder-dense,rate_margin_cycles,0
 attr_decoder-dense,setup_slack_ns,0.078018
-attr_decoder-dense,synth_cells,40971
+attr_decoder-dense,synth_cells,40092
 attr_decoder-dense,timed_endpoints,56481
 attr_decoder-dense,wire_length_um,375852
 attr_decoder_8533-dense,bench_chain_point_cycles,4
@@ -32,6 +32,6 @@ attr_decoder_8533-dense,period_ns,0.9375
 attr_decoder_8533-dense,power_mw,41.6824
 attr_decoder_8533-dense,rate_margin_cycles,0
 attr_decoder_8533-dense,setup_slack_ns,0.015518
-attr_decoder_8533-dense,synth_cells,40971
+attr_decoder_8533-dense,synth_cells,40092
 attr_decoder_8533-dense,timed_endpoints,56481
 attr_decoder_8533-dense,wire_length_um,375852
