@@ -10,6 +10,8 @@ SPARE = re.compile(r"^spare_c(\d+)_(\w+)$")
 REVISION = re.compile(r"^u_reg_file\.u_metal_revision\.gen_bit\[(\d+)\]\.u_tie_(high|low)$")
 TIE_MASTERS = ("TIELOx1_ASAP7_75t_R", "TIEHIx1_ASAP7_75t_R")
 REVISION_BITS = 8
+# Logic levels searched from a revision bit to the read data register
+REVISION_DEPTH = 12
 # Longest distance from a logic cell to the centre of its nearest cluster, and the
 # spares' share of standard cell area, from the plan's spare cell section
 DISTANCE_MAX_UM = 20.0
@@ -205,6 +207,36 @@ def main():
     check(not faults, f"{REVISION_BITS} revision bits, each a fixed side-by-side pair driving from one cell "
                       f"({'; '.join(faults[:4])})")
     print(f"metal revision wired as 0x{metal_value:02x}")
+
+    # Each bit's net must reach its own bit of the read data register through logic,
+    # or synthesis took the constant in and a metal change would read nothing new
+    unread = []
+    for bit in range(REVISION_BITS):
+        pair = pairs.get(bit, {})
+        start = [pin_net.get((name, "H" if kind == "high" else "L")) for kind, (name, _) in pair.items()]
+        start = [net for net in start if net and len(nets.get(net, [])) > 1]
+        reached = set()
+        seen = set(start)
+        frontier = list(start)
+        for _ in range(REVISION_DEPTH):
+            following = []
+            for net in frontier:
+                for inst, pin in nets[net]:
+                    master = masters.get(components.get(inst, {}).get("master"))
+                    if master is None or master["pins"].get(pin, {}).get("direction") != "INPUT":
+                        continue
+                    if components[inst]["master"].startswith(("SDF", "DFF")):
+                        reached.add(inst)
+                        continue
+                    for other, info in master["pins"].items():
+                        following_net = pin_net.get((inst, other))
+                        if info["direction"] == "OUTPUT" and following_net and following_net not in seen:
+                            seen.add(following_net)
+                            following.append(following_net)
+            frontier = following
+        if not any(name.startswith(f"u_reg_file.read_data_q[{bit}]") for name in reached):
+            unread.append(str(bit))
+    check(not unread, f"every revision bit reaches its read data register bit (not: {' '.join(unread)})")
 
     # Share of standard cell area and distance to the nearest cluster. The bound holds
     # for the synthesized logic, where a fix is made. Buffers, ties and clock cells that

@@ -40,6 +40,11 @@ def main():
         cases["revision_both"] = fault(
             text, r"(\( u_reg_file\.u_metal_revision\.gen_bit\\\[0\\\]\.u_tie_low L \))",
             r"\1 ( u_reg_file.u_metal_revision.gen_bit\\[0\\].u_tie_high H )", "revision_both")
+
+        # Take revision bit 0's read logic off its net
+        cases["revision_unread"] = fault(
+            text, r"(- u_reg_file\.u_metal_revision\.value\\\[0\\\] \( \S+ L \))(?: \( \S+ \S+ \))+",
+            r"\1", "revision_unread")
     except ValueError as error:
         print(f"FAIL  {error}")
         return 1

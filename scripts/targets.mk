@@ -186,13 +186,13 @@ CHECK_SPARES = $(PYTHON) $(TARGETS_ROOT)/scripts/check_spares.py
 spares:
 	@cd $(TARGETS_ROOT) && $(CHECK_SPARES) $(SPARE_DEF) --plan $(SPARE_PLAN) --synth $(SPARE_SYNTH) --lef $(TARGET_LEFS)
 
-# The spare check must fail on a moved spare, an untied input, a loaded output and a
-# revision bit driven from both cells
+# The spare check must fail on a moved spare, an untied input, a loaded output, a
+# revision bit driven from both cells and one that reaches no read logic
 BAD_SPARES_DIR = $(TARGETS_DIR)/bad_spares
 spares_test:
 	@mkdir -p $(BAD_SPARES_DIR)
 	@cd $(TARGETS_ROOT) && $(PYTHON) scripts/spare_faults.py $(SPARE_DEF) --out $(BAD_SPARES_DIR) && \
-	for case in moved untied loaded revision_both; do \
+	for case in moved untied loaded revision_both revision_unread; do \
 	  echo "Expecting the spare check to fail on $$case"; \
 	  if $(CHECK_SPARES) $(BAD_SPARES_DIR)/$$case.def --plan $(SPARE_PLAN) --synth $(SPARE_SYNTH) --lef $(TARGET_LEFS) \
 	      > $(BAD_SPARES_DIR)/$$case.log 2>&1; then \
@@ -200,4 +200,4 @@ spares_test:
 	  fi; \
 	  grep '^FAIL' $(BAD_SPARES_DIR)/$$case.log; \
 	done
-	@echo "Bad spare layouts: 4 failed as expected"
+	@echo "Bad spare layouts: 5 failed as expected"
