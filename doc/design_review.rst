@@ -262,3 +262,102 @@ specification alone.
      - minor
      - The document requires both resets after test mode.
      - ``test=shift`` ends with both resets and a slice.
+
+Review of the spare cells and the revision register
+---------------------------------------------------
+
+The spare cell and revision register section of the specification, with
+the ``REVISION`` register of the interface document, was reviewed for
+release 1.2 from the requirements and those documents alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - With one cluster at the centre of a 21.6 um tile, a cell in the
+       tile's corner lies 21.6 um (Manhattan) from it, over the 20 um
+       bound, and clusters added for every corner would take the share
+       over 2%.
+     - serious
+     - The coverage rule measures Manhattan distance from placed
+       clusters, as the specification now says. It added 25 clusters to
+       the 57 by density, 1.57% of cell area in all.
+     - ``make spares`` on the final layout: longest 18.0 um, run 08.
+   * - 31
+     - The threshold stage raises cells with over 60 ps of slack, so many
+       paths keep only 10 to 60 ps, less than the 49 ps of wire that the
+       bound allows a fix.
+     - serious
+     - No reserve is kept, because it would cost leakage on every path
+       for a fix that may never come. The specification says that a fix
+       chooses its spares by the path's slack.
+     - Open: judged by the fix's own sign-off at both grades.
+   * - 32
+     - A fix larger than one gate, such as a register bit with an enable
+       and a reset, fills a cluster, and the next cluster can be about
+       30 um away, beyond the wire budget.
+     - serious
+     - The specification states that the bound covers a one-gate fix and
+       what a larger fix costs.
+     - Open: judged by the fix's own sign-off.
+   * - 33
+     - The way a spare flop gets its clock and joins a chain was not
+       stated, and a link between clock leaves can miss hold in shift.
+     - serious
+     - The specification gives the rule: the leaf and chain of the flops
+       beside it, the nearest ``scan_en`` net, hold timed again in every
+       mode.
+     - Open: the fix's chain check, shift simulation and sign-off.
+   * - 34
+     - If synthesis folded a revision bit's constant into the read logic,
+       moving its net to the other tie cell would change nothing.
+     - serious
+     - The spare check traces each bit's net through logic to its own bit
+       of the read data register. Every bit reaches it in run 08.
+     - ``make spares``; ``make spares_test`` fails on a bit with its read
+       logic taken off.
+   * - 35
+     - Moving a bit from one tie cell to the other side by side in a row
+       needs an M2 segment, not M1 and V1 alone.
+     - minor
+     - The specification names M1, V1 and M2, all metal layers.
+     - Open: the fix's sign-off ``[frozen]`` base-layer check.
+   * - 36
+     - Nothing holds a later fix to the metal layers: repair or a
+       threshold swap would change the base.
+     - serious
+     - Sign-off's ``[frozen]`` check with ``base_layers`` in the fix's
+       configuration, against the base that ``make layout`` rebuilds,
+       whose checksums are recorded.
+     - ``make base_check``; the fix's sign-off.
+   * - 37
+     - Spare flops could be caught by the scan group and chain scripts,
+       and their tied clocks by the placement checks.
+     - minor
+     - The spares are made after the groups and chains. The chain check
+       and shift simulation fail on a spare in a chain, and the
+       placement checks leave out only the spare flops' clock pins.
+     - ``make scan_check``, ``make scan_sim_routed``, ``make
+       flow_check``.
+   * - 38
+     - Registers are a fifth of the cells, so the dense rule, if read as
+       "registers are the majority of the cells", never applies.
+     - minor
+     - The rule counts named cells (the registers and the few gates
+       that keep an RTL name), which a lane tile's registers lead. In
+       run 08, 16 tiles are led by these units and hold 27 of the 57
+       clusters placed by density.
+     - A recount from the placed design of run 08.
+   * - 39
+     - Raising the final-utilization allowance relaxes a target.
+     - minor
+     - The requirements fix the outline at 53% at RTL freeze, which does
+       not move. The allowance is the floorplan check's own tolerance,
+       and it rises by the spares' measured share alone (0.337%).
+     - ``make targets``.

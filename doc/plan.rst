@@ -478,7 +478,10 @@ the bit to one of them, as its ``VALUE`` parameter says (0 in release
 1.2). Both cells are kept by synthesis and by the floorplan, and the
 placement stage fixes each pair beside the read multiplexer that the bit
 feeds. A metal fix moves a bit's net from one cell of its pair to the
-other in M1 and V1, so the base layers do not change. The register has no
+other in the lowest metal and via layers (M1, V1 and M2), so the base
+layers do not change. The spare check traces each bit's net through logic
+to its own bit of the read data register, so a bit that synthesis folded
+as a constant would fail. The register has no
 flop, and a write to it changes nothing.
 
 Spare cell clusters
@@ -516,14 +519,16 @@ The clusters are placed by rule after global placement, where the logic
 is, and fixed before detailed placement. The core is divided into tiles of
 21.6 um. Each tile gets one cluster for every 130 um2 of placed logic, or
 every 90 um2 where registers of the lane array, the nearest-three compare
-and the predictor are the majority of its named cells, rounded to the
-nearest whole number. These units hold the fixed loop and the 8533
+and the predictor are the majority of its named cells (the registers and
+the few gates that keep an RTL name), rounded to the nearest whole
+number. These units hold the fixed loop and the 8533
 grade's worst paths, where a fix can spend the least wire, so they get the
 densest clusters. A tile's cells are split into as many strips of equal
 count along x as it has clusters, and each cluster goes to the free spot
 nearest the centroid of its strip with the fewest cells over it. Then,
-while any logic cell lies farther than 18 um from every cluster, a
-cluster is added at the centroid of the far cells around the farthest one.
+while any logic cell lies farther than 18 um (Manhattan, as every
+distance here) from every placed cluster, a cluster is added at the
+centroid of the far cells around the farthest one.
 Cells that global placement left over a macro are not counted, because
 legalization moves them.
 
@@ -540,8 +545,26 @@ can therefore use its nearest cluster. The rule is planned at 18 um to
 leave room for the cells that legalization moves. The
 spares take about 1.5% of the standard cell area.
 
-The names of the spare cells begin with ``spare_c`` and the cluster's
-number, which a later fix and its sign-off can match. Gates and tie cells
+The bound covers a fix that adds one spare gate to a net. A larger fix,
+such as a register bit with an enable and a reset, takes most of a
+cluster, and a second one may need the next cluster, up to about 30 um
+away. The threshold stage leaves many paths with 10 to 60 ps of slack
+(see Threshold assignment), and a fix on such a path cannot spend the
+wire above, so it must choose its spares by the path's slack. A fix that
+uses the spare flop taps the clock leaf of the flops beside it, inserts
+the flop into that group's chain between two flops of the same leaf,
+takes its scan enable from the nearest ``scan_en`` net, and must time
+hold again at FF in every mode. One flop more changes a chain of about
+544 flops by far less than the 5% balance allows.
+
+The stage runs after the scan groups and chains are made from the
+placed registers, so the spare flops join no group and no chain. The
+names of the spare cells begin with ``spare_c`` and the cluster's number,
+which a later fix and its sign-off can match. The chain check and the
+shift simulation take the spare flops as in no chain, and the placement
+checks leave out their tied clock pins and nothing else. Each tie net
+carries 25 inputs in a cluster 2.65 um wide, which neither Liberty nor
+the constraints limit. Gates and tie cells
 are marked dont_touch, and the tie nets too, so that repair neither sizes
 nor buffers them. The flops are not, because the clock tree builder stops
 at a dont_touch flop. The project's spare check (``make spares``) holds
@@ -553,7 +576,10 @@ spares' share of cell area between 1% and 2%, and the longest distance.
 a loaded output and a revision bit driven from both of its cells.
 The final-utilization allowance of the floorplan target rises by the
 share of the core that the spare and revision cells take, and by nothing
-else.
+else. The outline, fixed at RTL freeze from 53% utilization, does not
+move. A metal-only fix is held to these base layers by sign-off's
+``[frozen]`` check (``base_layers``) in the fix's own configuration,
+which also names the spares that the fix uses.
 
 Reference model
 ---------------
