@@ -274,7 +274,10 @@ Known limits
   net in the block's own timing, so through the views it is slower by up to
   4.7 ps on the scan inputs with the longest nets, and every ``cfg_clk``
   port moves by up to 2.6 ps through the driver on ``cfg_clk``
-  (``make views_readback``, listed in ``flow/readback_known.txt``).
+  (``make views_readback``, listed in ``flow/readback_known.txt``). On
+  the views of release 1.2, ``scan_in[4]`` differs by 7.6 ps (setup) and
+  7.4 ps (hold) and ``scan_out[8]`` by 2.1 ps (hold) at SS, beyond those
+  bounds, with the cause not yet analysed.
 * ``rst_n`` is bounded by a max delay that ignores clock latency, and a
   Liberty setup arc cannot express that, so the views read ``rst_n`` about
   350 ps (SS) and 195 ps (FF) better than the block's own timing. Bound
@@ -289,8 +292,8 @@ Known limits
 Measured figures
 ----------------
 
-The figures below come from run 07, release 1.1, whose record is in
-``runs/run07_grade_8533.rst``. Both grades sign off the same layout, so the
+The figures below come from run 08, release 1.2, whose record is in
+``runs/run08_release_1_2.rst``. Both grades sign off the same layout, so the
 figures that do not depend on the clock period are the same in both. The
 insertion delays are the ones that ``make reports`` takes from the sign-off
 runs: each flop clock pin's arrival, midway between its early and late
@@ -300,41 +303,44 @@ the 5% derates. The macros' clock pins are left out.
 =========================================== ======================== ======================== ==================
 Figure                                      LPDDR5X-8000 (1.0 ns)    LPDDR5X-8533 (0.9375 ns) Source
 =========================================== ======================== ======================== ==================
-Setup slack, func, SS                       +78.0 ps                 +15.5 ps                 Sign-off
-Setup slack, shift and capture, SS          +2.17 ns                 +2.17 ns                 Sign-off
-Hold slack, every mode, FF                  +10.1 ps                 +10.1 ps                 Sign-off,
+Setup slack, func, SS                       +77.4 ps                 +14.9 ps                 Sign-off
+Setup slack, shift and capture, SS          +2.30 ns                 +2.30 ns                 Sign-off
+Hold slack, every mode, FF                  +9.9 ps                  +9.9 ps                  Sign-off,
                                                                                               ``make hold_margin``
-Clock skew, worst group, SS                 40.8 ps of the 80 ps     40.8 ps                  ``make targets``
+Clock skew, worst group, SS                 31.9 ps of the 80 ps     31.9 ps                  ``make targets``
                                             allowed
-Static drop, dense slices in func           1.01% (6.39 mV)          1.08% (6.81 mV)          Sign-off, estimate
-Static drop, random-data shift              0.58% (3.64 mV)          0.61% (3.82 mV)          Sign-off, estimate
-Drop left for the chip, dense workload      8.73 mV (1.39%) at its   8.31 mV (1.32%) at its   Derived
-                                            power, 10.9 mV (1.73%)   power, 10.4 mV (1.65%)
+Static drop, dense slices in func           0.95% (5.96 mV)          1.01% (6.35 mV)          Sign-off, estimate
+Static drop, random-data shift              0.10% (0.65 mV)          0.10% (0.65 mV)          Sign-off, estimate
+Drop left for the chip, dense workload      9.16 mV (1.45%) at its   8.77 mV (1.39%) at its   Derived
+                                            power, 11.5 mV (1.82%)   power, 11.0 mV (1.74%)
                                             at 1.25 times            at 1.25 times
-Power, dense func                           39.1 mW                  41.7 mW                  Sign-off, estimate
-Power, random-data shift                    9.9 mW                   10.3 mW                  Sign-off, estimate
-Leakage added by the threshold mix, SS      0.179 mW                 0.179 mW                 ``make leakage``
+Power, dense func                           38.9 mW                  41.5 mW                  Sign-off, estimate
+Power, random-data shift                    3.66 mW                  3.66 mW                  Sign-off, estimate
+Leakage added by the threshold mix, SS      0.196 mW                 0.196 mW                 ``make leakage``
 Scan chain length                           542 to 548 flops         the same                 Chain check
 Test clock cycles for a full load           2,192 (10.96 us at       the same                 Derived
                                             200 MHz)
+``REVISION``                                0x0000_0100              the same                 Bench
 =========================================== ======================== ======================== ==================
 
 The drop left for the chip is the budget (2.4% of 0.63 V at the
 workload's power, 3% at 1.25 times) less the block's own drop at the same
-power.
+power. The shift power is averaged over the 300 shift cycles of the
+random-data workload alone. Release 1.1 gave 9.9 and 10.3 mW, averaged
+over a bench run that also decoded slices.
 
-Clock insertion delay from the clock port to the flop clock pins, run 07,
+Clock insertion delay from the clock port to the flop clock pins, run 08,
 the same in both grades:
 
 ============ =============== ============= =================== ============= ===================
 Clock        Mode            Mean at SS    Range at SS         Mean at FF    Range at FF
 ============ =============== ============= =================== ============= ===================
-``clk``      func            410.1 ps      395.0 to 433.6 ps   219.3 ps      208.7 to 231.7 ps
-``cfg_clk``  func            262.3 ps      261.3 to 263.0 ps   148.9 ps      147.7 to 149.7 ps
-``test_clk`` shift, capture  463.6 ps      448.6 to 487.2 ps   245.8 ps      235.2 to 258.3 ps
+``clk``      func            391.1 ps      376.5 to 409.3 ps   208.6 ps      198.0 to 220.5 ps
+``cfg_clk``  func            254.7 ps      253.9 to 255.6 ps   148.7 ps      147.7 to 149.6 ps
+``test_clk`` shift, capture  426.7 ps      412.1 to 445.0 ps   225.3 ps      214.7 to 237.2 ps
 ============ =============== ============= =================== ============= ===================
 
-For ``rst_n``, the block's own timing at SS in the 8000 grade gives 210 ps
+For ``rst_n``, the block's own timing at SS in the 8000 grade of run 07 gave 210 ps
 from the board driver through the pin to the first synchronizer stage and
 24 ps of setup there, so ``rst_n`` must reach the block pin within one core
 period less about 235 ps of the ``clk`` edge, counted from the mean arrival

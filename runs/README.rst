@@ -89,3 +89,13 @@ without the macros (11,236 um2).
      - 0
      - 7,284
      - ``run07_grade_8533.rst``
+   * - 08
+     - 3cbba3c, b022a89, f8fcf32
+     - Routed, ECO, release sign-off of both grades with spare cells (clean build)
+     - +14.9 (8533), +77.4 (8000)
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 7,290
+     - ``run08_release_1_2.rst``
