@@ -37,6 +37,7 @@ include scripts/targets.mk
 include scripts/scan.mk
 include scripts/reports.mk
 include tools/equiv.mk
+include eco/eco.mk
 
 # checks run on every landing
 ci:
