@@ -194,7 +194,10 @@ group ``g`` shifts on edges ``4n+g``, counted from the first edge at which
 ``scan_en`` is sampled high, as the interface document's section "Test
 mode" gives in full. A full load therefore takes four ``test_clk`` cycles
 for each flop of the longest chain. In capture every group takes every
-edge.
+edge. Metal revision 1 adds one flop to chain 0 of group 0, which grows
+from 543 to 544 flops, and the longest chain stays at 548. Use the chain
+definition of the revision that you test, because the added flop also
+inverts every bit that passes it.
 
 A pattern generator needs the following:
 
@@ -251,14 +254,43 @@ register, and every stream output comes from one.
 Revision register
 -----------------
 
-``REVISION`` (register port address 0x09) reads 0x0000_0100 in release
-1.2: base-layer revision 1 in bits 15:8 and metal revision 0 in bits 7:0.
-Software can read it at any time, and a write to it changes nothing. A
-later fix made in the metal layers alone, on the spare cells that these
-base layers carry, raises the metal revision and changes only bits 7:0.
-A new set of base layers raises bits 15:8. The block's outline, pins,
-views and base layers stay those of release 1.2 under a metal-only fix,
-and its new timing views replace the old ones.
+``REVISION`` (register port address 0x09) gives the base-layer revision
+in bits 15:8 and the metal revision in bits 7:0. Software can read it at
+any time, and a write to it changes nothing.
+
+========= ============== ================ =========================
+Release   Base layers    Metal revision   ``REVISION`` reads
+========= ============== ================ =========================
+1.2       1              0                0x0000_0100
+1.3       1              1                0x0000_0101
+========= ============== ================ =========================
+
+A fix made in the metal layers alone, on the spare cells that these base
+layers carry, raises the metal revision and changes only bits 7:0. A new
+set of base layers raises bits 15:8. The block's outline, pins, views
+and base layers stay those of release 1.2 under a metal-only fix, and its
+new timing views replace the old ones.
+
+Metal revision 1 adds the start-error interrupt (``IRQ_STATUS[1]`` and
+``IRQ_ENABLE[1]``), which the interface document's section "Start
+errors" defines. Software tells the two revisions apart by bits 7:0 of
+``REVISION``, and enables the start-error interrupt only where they
+read 1.
+
+Reserved bits read as 0. Write them as 0, and ignore them in the value
+that you read, because a later metal revision can give them a meaning.
+
+A driver written for metal revision 0 that writes the reserved bits of
+``IRQ_ENABLE`` as 0 behaves the same on both revisions, because the
+start-error interrupt stays disabled. In metal revision 1,
+``IRQ_STATUS[1]`` reads 1 after an ignored or rejected start even then,
+so a driver that compares the whole ``IRQ_STATUS`` word must mask the
+bits that it does not use, as the rule above asks. A driver that wrote all ones to ``IRQ_ENABLE``
+gets the start-error interrupt on metal revision 1 at the first ignored
+or rejected start. Its handler clears only ``IRQ_STATUS[0]``, which
+leaves ``cfg_irq`` high, so the handler is entered again without end.
+Write 1 to ``IRQ_ENABLE[0]`` alone to keep the behaviour of metal
+revision 0, or handle the start error by clearing ``STATUS[9:8]``.
 
 Known limits
 ------------

@@ -5,6 +5,9 @@ The block has three streams on its north edge, a register port on its
 south edge, and the clocks, resets and test ports. This document gives
 what you see at each port, fully enough to verify the block from its
 pins. The function that links the streams is in the specification.
+It covers metal revision 0 (release 1.2) and metal revision 1 (release
+1.3), which differ only in the start-error interrupt. Each bit that
+exists in one revision alone says so.
 
 Ports
 -----
@@ -43,7 +46,8 @@ Port            Dir  Width Meaning
 ``cfg_wdata``   in   32    Write data
 ``cfg_ack``     out  1     Acknowledge, high for one ``cfg_clk`` cycle
 ``cfg_rdata``   out  32    Read data in the acknowledge cycle, else 0 [#]_
-``cfg_irq``     out  1     Slice-done interrupt, a level on ``cfg_clk``
+``cfg_irq``     out  1     Interrupt (slice done, and start error in metal
+                           revision 1), a level on ``cfg_clk``
 ``test_clk``    in   1     Test clock, 200 MHz
 ``test_mode``   in   1     Test mode
 ``scan_en``     in   1     Scan shift enable
@@ -100,12 +104,20 @@ Addr  Name           Access Default Fields
 0x05  ``STATUS``     R/W1C  0       [0] slice active, [1] start pending,
                                     [2] points written, [5:4] phase,
                                     [8] start ignored, [9] start rejected
-0x06  ``IRQ_STATUS`` R/W1C  0       [0] slice done
-0x07  ``IRQ_ENABLE`` RW     0       [0] interrupt enable
+0x06  ``IRQ_STATUS`` R/W1C  0       [0] slice done, [1] start error
+                                    (read-only, metal revision 1)
+0x07  ``IRQ_ENABLE`` RW     0       [0] slice-done interrupt enable,
+                                    [1] start-error interrupt enable
+                                    (metal revision 1)
 0x08  ``SLICES``     R      0       [15:0] slices completed, modulo 65,536
-0x09  ``REVISION``   R      0x100   [7:0] metal revision, [15:8] base-layer
-                                    revision
+0x09  ``REVISION``   R      0x101   [7:0] metal revision, [15:8] base-layer
+                                    revision (0x100 in metal revision 0)
 ===== ============== ====== ======= =========================================
+
+Bits that the table does not list are reserved. They read as 0, but a
+later metal revision can give them a meaning, as metal revision 1 gave
+one to ``IRQ_ENABLE[1]``. Write every reserved bit as 0, and ignore
+reserved bits in the value that you read.
 
 ``POINTS``, ``LEVELS``, ``BASE`` and ``THRESHOLD`` are the shadow set. A
 read returns the value last written. A write changes only the shadow set,
@@ -117,16 +129,23 @@ Bit 2 is set by every write of ``POINTS`` and cleared when a start is
 accepted.
 
 ``REVISION`` is a constant that tells software which revision of the block
-it runs on. Bits 15:8 hold the base-layer revision, which is 1 in release
-1.2 and changes only with a new set of base layers. Bits 7:0 hold the metal
-revision, which is 0 in release 1.2 and is raised by a change made in metal
-layers alone. Bits 31:16 read as 0. ``REVISION`` reads the same value in
+it runs on. Bits 15:8 hold the base-layer revision, which is 1 in releases
+1.2 and 1.3 and changes only with a new set of base layers. Bits 7:0 hold
+the metal revision, which is raised by a change made in metal layers
+alone: 0 in release 1.2 and 1 in release 1.3. The register therefore
+reads 0x0000_0100 in metal revision 0 and 0x0000_0101 in metal
+revision 1. Bits 31:16 read as 0. ``REVISION`` reads the same value in
 every state of the block: after either reset, while a slice runs and when
 it is idle. A write to it is acknowledged and changes no register.
 
-``cfg_irq`` is high while ``IRQ_STATUS[0]`` and ``IRQ_ENABLE[0]`` are both
-set, delayed by the synchronizer into ``cfg_clk`` (two to three ``cfg_clk``
-cycles).
+``cfg_irq`` is the level
+
+::
+
+   (IRQ_STATUS[0] & IRQ_ENABLE[0]) | (IRQ_STATUS[1] & IRQ_ENABLE[1])
+
+delayed by the synchronizer into ``cfg_clk`` (two to three ``cfg_clk``
+cycles). In metal revision 0 the second term is always 0.
 
 Starting a slice
 ~~~~~~~~~~~~~~~~
@@ -152,12 +171,53 @@ is set until the slice ends. At the end, ``IRQ_STATUS[0]`` is set and
 
 The rule on ``POINTS`` makes a start that is repeated after a reset of
 either domain harmless. The repeat is ignored, or rejected if the first
-start is still pending, and shows in ``STATUS[8]`` or ``STATUS[9]``.
+start is still pending, and shows in ``STATUS[8]`` or ``STATUS[9]``. In
+metal revision 1 it also raises the start-error interrupt if that is
+enabled (see `Start errors`_).
 
 A core reset returns every parameter to its default. After a core reset,
 write every parameter again before the next start, because a reset that
 falls between the writes for one slice cannot be seen from the register
 port except by reading the parameters back.
+
+Start errors
+~~~~~~~~~~~~
+
+Metal revision 1 tells software of an ignored or rejected start by an
+interrupt. ``IRQ_STATUS[1]`` is ``STATUS[8] | STATUS[9]``, a level rather
+than a sticky bit of its own. You clear it by writing 1 to both
+``STATUS[8]`` and ``STATUS[9]``. A write to ``IRQ_STATUS[1]`` is ignored.
+Because the bit is a level, setting ``IRQ_ENABLE[1]`` while ``STATUS[8]``
+or ``STATUS[9]`` is still set raises ``cfg_irq`` at once. A core reset
+clears ``IRQ_ENABLE[1]`` with the other registers.
+
+A start error does not by itself mean that no slice started. After a
+register port reset you repeat an access whose acknowledge you lost (see
+`Outcome where requests meet`_). If the first start was accepted, the
+repeat is ignored or rejected and, with ``IRQ_ENABLE[1]`` set, raises
+the start-error interrupt while the slice is pending or running. Before
+you start again, read ``STATUS[1:0]`` and ``SLICES``. A start that is
+pending or active, or a count that has moved on since the start, shows
+that the slice was accepted. Whatever you find, clear ``STATUS[9:8]``, or
+the interrupt stays high.
+
+Metal revision 0
+~~~~~~~~~~~~~~~~
+
+Metal revision 0 has no start-error interrupt. Its registers differ from
+those of metal revision 1 only in these bits:
+
+=================== =============================== ===============================
+Bits                Metal revision 0 (release 1.2)  Metal revision 1 (release 1.3)
+=================== =============================== ===============================
+``IRQ_STATUS[1]``   Reads 0                         Start error
+``IRQ_ENABLE[1]``   Reads 0, and a write to it has  Start-error interrupt enable
+                    no effect
+``REVISION``        0x0000_0100                     0x0000_0101
+=================== =============================== ===============================
+
+``STATUS[8]`` and ``STATUS[9]`` behave the same in both revisions, so
+software that polls them needs no change.
 
 Register port protocol
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -219,8 +279,14 @@ Start write while a slice is running, none      Accepted. The slice starts
 pending                                         after the running one ends.
 Start write while a start is pending            Rejected (``STATUS[9]``).
 Start write without a new ``POINTS`` write      Ignored (``STATUS[8]``).
+Ignored or rejected start with                  ``cfg_irq`` rises and stays
+``IRQ_ENABLE[1]`` set (metal revision 1)        high until ``STATUS[9:8]``
+                                                are cleared. A pending or
+                                                running slice carries on.
 Write 1 to ``IRQ_STATUS[0]`` as a slice ends    The slice end wins and the bit
                                                 stays set.
+Write 1 to ``IRQ_STATUS[1]`` (metal revision 1) Ignored. The bit follows
+                                                ``STATUS[9:8]``.
 Core reset during an access                     If the core performed the
                                                 access before the reset and
                                                 its acknowledge had crossed,

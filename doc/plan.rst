@@ -581,6 +581,247 @@ move. A metal-only fix is held to these base layers by sign-off's
 ``[frozen]`` check (``base_layers``) in the fix's own configuration,
 which also names the spares that the fix uses.
 
+Metal revision 1
+----------------
+
+Release 1.3 is metal revision 1 of the block, made on the base layers of
+release 1.2 in the metal and via layers alone. It adds a
+start-error interrupt. A start write that is ignored or rejected sets
+``STATUS[8]`` or ``STATUS[9]``, and in metal revision 0 nothing tells
+software unless it polls ``STATUS``. A driver that queues slices and
+sleeps until the slice-done interrupt then waits for a slice that never
+starts. The RTL, bench, model and cases of release 1.2 stay as they are,
+and the change is kept as patches in ``eco/``, which ``make eco_sources``
+applies to a copy under ``build/eco``.
+
+Registers and interrupt
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==================== ====== ======= ==========================================
+Register, bit        Access Default Meaning
+==================== ====== ======= ==========================================
+``IRQ_STATUS[1]``    R      0       Start error, ``STATUS[8] | STATUS[9]``
+(0x06)
+``IRQ_ENABLE[1]``    RW     0       Start-error interrupt enable
+(0x07)                              (``error_enable_q``)
+``REVISION[7:0]``    R      0x01    Metal revision 1, so that the register
+(0x09)                              reads 0x0000_0101
+==================== ====== ======= ==========================================
+
+``IRQ_STATUS[1]`` is a level and holds no state of its own. It is cleared
+by clearing both ``STATUS`` bits, and a write to it is ignored.
+``error_enable_q`` is loaded from bit 1 of every ``IRQ_ENABLE`` write,
+beside ``irq_enable_q`` from bit 0, and is cleared by a core reset. The
+reserved bits of ``IRQ_ENABLE`` (31:2) read as 0 and are to be written
+as 0. Every other register, bit and port is unchanged.
+
+``cfg_irq`` still comes from the core-domain level register
+``irq_level_q``, which now loads
+
+::
+
+   start_error = ignored_q | rejected_q
+   irq_level_q <= (irq_status_q & irq_enable_q) | (start_error & error_enable_q)
+
+and passes through the same two-flop synchronizer into ``cfg_clk``, so no
+crossing is added. The flop of ``irq_level_q`` has no reset pin, and
+synthesis folded its synchronous reset into the AND gate of the
+slice-done term. The error term is ORed in after that gate, so it carries
+its own reset mask, and the level register stays 0 in core reset for
+both terms.
+
+Netlist edit
+~~~~~~~~~~~~
+
+The change is made on the routed release 1.2 layout, not by a new
+synthesis. ``eco/connections.tsv`` lists every pin connection that it
+makes, with the RTL meaning of each net. No cell is added, removed,
+moved, resized or swapped to another threshold. Twelve spare cells of
+clusters c063 and c064 are wired in, and four pins of base cells move to
+new nets:
+
+======================================== ===== ==============================
+Base pin                                 Pin   Moves to
+======================================== ===== ==============================
+``u_reg_file.irq_level_q``               D     Next state from
+                                                ``spare_c064_oa22``
+``u_reg_file.read_data_q[1]``            D     ``read_word[1]`` from
+                                                ``spare_c064_inv_0``
+``u_reg_file.irq_status_q``              SI    ``spare_c063_flop`` QN
+``_46545_`` (read multiplexer of         A1    Tie-high cell of revision
+revision bit 0)                                 bit 0
+======================================== ===== ==============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Spare cell
+     - Function
+   * - c063
+     - ``spare_c063_flop`` (SDFHx1)
+     - ``error_enable_q``. Its only output is QN, so it gives the enable
+       inverted.
+   * - c063
+     - ``spare_c063_inv_0`` (INVx2)
+     - ``write_irq_enable``, inverted
+   * - c063
+     - ``spare_c063_ao22`` (AO22x1)
+     - Next ``error_enable_q`` before reset, inverted. It selects the
+       inverted ``command_wdata_q[1]`` while ``write_irq_enable`` is high
+       and the flop's own QN otherwise.
+   * - c063
+     - ``spare_c063_nor2_0`` (NOR2x1)
+     - Next state of ``error_enable_q``, 0 in core reset
+   * - c063
+     - ``spare_c063_nand2_0`` (NAND2x1)
+     - ``start_error``, from the QN outputs of ``ignored_q`` and
+       ``rejected_q``
+   * - c063
+     - ``spare_c063_inv_1`` (INVx2)
+     - ``error_enable_q``
+   * - c063
+     - ``spare_c063_nand2_1`` (NAND2x1)
+     - Error term, inverted
+   * - c063
+     - ``spare_c063_nor2_1`` (NOR2x1)
+     - Error term, 0 in core reset
+   * - c064
+     - ``spare_c064_oa22`` (OA22x2)
+     - Next state of ``irq_level_q``, the OR of the slice-done term and
+       the masked error term, with each input pair on one net
+   * - c064
+     - ``spare_c064_ao22`` (AO22x1)
+     - Bit 1 of the ``IRQ_STATUS`` and ``IRQ_ENABLE`` reads
+   * - c064
+     - ``spare_c064_nor2_0`` (NOR2x1)
+     - OR with bit 1 of the base read word, inverted
+   * - c064
+     - ``spare_c064_inv_0`` (INVx2)
+     - ``read_word[1]``, into ``read_data_q[1]``
+
+The edit taps these base nets:
+
+=========================================================== ==================================
+Net                                                         RTL meaning
+=========================================================== ==================================
+``clknet_leaf_44_u_clock_ctrl_u_group_gate_0__u_gate_gclk`` Clock leaf of ``irq_enable_q``
+``net1575``                                                 Scan enable of ``irq_enable_q``
+``_02789_``                                                 ``irq_enable_q`` QN, scan in
+``_24758_``                                                 ``write_irq_enable``
+``_00113_``                                                 ``command_wdata_q[1]``, inverted
+``net3541``                                                 Core reset
+``_02786_``, ``_02787_``                                    ``ignored_q`` and ``rejected_q``,
+                                                            inverted
+``_25092_``                                                 Slice-done term of the interrupt
+                                                            level
+``_12790_``, ``_12788_``                                    ``IRQ_STATUS`` and ``IRQ_ENABLE``
+                                                            address decode
+``_12802_``                                                 Bit 1 of the base read word
+``_43829_``                                                 Tie-high cell of revision bit 0
+=========================================================== ==================================
+
+Choice of spares
+~~~~~~~~~~~~~~~~
+
+The gates are split so that each function sits next to the registers it
+feeds. Cluster c063, centred at about (49.3, 53.1) um, lies about 7 um
+from ``irq_enable_q``, ``ignored_q``, ``rejected_q`` and the register
+file's address decode. It takes the enable flop with its next-state
+logic, ``start_error`` and the masked error term. Cluster c064, centred
+at about (49.9, 10.4) um, lies beside ``irq_level_q`` and
+``read_data_q[1]``, and takes the OR terms that load them and the AO22 of
+the new read bit. No new net is therefore long except the three that
+cross from c063 to c064 (``start_error``, ``error_enable_q`` and the
+masked error term, about 40 um each) and ``command_wdata_q[1]``, whose
+register stands at the south edge with the register port, about 75 um
+from c063. The crossing nets are about the 40 um of fix wire that
+Spare cell clusters budgets for one spare gate.
+
+The two clusters keep their other cells for a later fix: c063 its
+buffer, OA22 and XOR2, and c064 its flop, buffer, one inverter, both
+NAND2, one NOR2 and its XOR2. A hold or slew fix on this change, if one
+were needed, would use spare buffers and inverters, never a new cell.
+
+Routing
+~~~~~~~
+
+A touched net is every net whose pin set changes: the 25 nets that the
+edit names, the two clusters' tie nets (``spare_c063_low`` and
+``spare_c064_low``) and the tie-low net of revision bit 0, 28 in all.
+Their wires are removed, and the patched design is written as DEF. A
+separate router session reads that DEF, makes every other net a special
+net with its routed shapes as fixed special wiring, and routes only the
+touched nets, on M1 to M7. Their wiring is then spliced into the patched
+DEF, so every other net keeps its base wiring exactly.
+
+The router's incremental mode is not used, because it also reroutes
+neighbouring nets and clock trunks. That would move clock arrivals on a
+base with about 10 ps of hold margin at FF, where no buffer may be
+added.
+
+Sign-off's ``[frozen]`` check compares the result with the final DEF of
+the base, keeping ``base_layers``, ``pins``, ``pin_order`` and
+``outline``, with goals of zero cells added, removed, moved and resized
+and of ``nets_rerouted`` equal to the 28 touched nets. Metal revision 1
+has its own two sign-off levels, ``attr_decoder_eco1`` (1.0 ns) and
+``attr_decoder_eco1_8533`` (0.9375 ns), with the limits of the base
+levels.
+
+Scan
+~~~~
+
+``spare_c063_flop`` takes its clock from the leaf net of
+``irq_enable_q`` and its scan enable from the net of ``irq_enable_q``. It
+joins chain 0 of group 0 (``scan_in[0]`` to ``scan_out[0]``) directly
+after ``irq_enable_q``, ahead of ``irq_status_q``, which is on the same
+clock leaf. That chain grows from 543 to 544 flops, against 542 for the
+shortest chain and 548 for the longest, within the 5% balance, and a full
+load still takes four cycles of ``test_clk`` per flop of the longest
+chain. The chain has one inversion more, so the chain definition of
+metal revision 1 must give its new polarities. The other 81 spare
+flops stay in no chain.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+============================================ ========================= ==============================
+Start                                        End                       Longest chain of spare gates
+============================================ ========================= ==============================
+``command_wdata_q[1]``, ``error_enable_q``,  ``error_enable_q``        Inverter, AO22, NOR2
+the access and address registers through
+``write_irq_enable``, the core reset
+synchronizer
+``ignored_q``, ``rejected_q``,               ``irq_level_q``           NAND2 (or inverter), NAND2,
+``error_enable_q``, the core reset                                     NOR2, OA22
+synchronizer
+``ignored_q``, ``rejected_q``,               ``read_data_q[1]``        NAND2 (or inverter), AO22,
+``error_enable_q``, the address registers                              NOR2, inverter
+============================================ ========================= ==============================
+
+Two base paths also grow: the slice-done term into ``irq_level_q`` gains
+the OA22, and bit 1 of the base read word into ``read_data_q[1]`` gains
+the NOR2 and the inverter. In test mode the new shift links run from
+``irq_enable_q`` to the spare flop and from the spare flop to
+``irq_status_q``, all three on one clock leaf.
+
+Both ends of every new path are clocked by ``clk``, so each is a
+single-cycle register-to-register path of the core domain, bounded by the
+stage budget under Timing budget (about 770 ps of logic and wire at
+1.0 ns and 707 ps at 0.9375 ns). No path crosses to ``cfg_clk``.
+``irq_level_q`` and ``read_data_q`` keep their crossings and their bounds
+of one core period. Each new path passes one to four spare gates after
+logic that the register file already had, and at most one 40 um net
+between clusters, or the 75 um tap of ``command_wdata_q[1]``, which
+drives its two gates straight from the register. The new paths therefore
+have most of a cycle at either grade.
+
+Hold is timed again at FF in every mode on the new paths and the two
+shift links. The five flops on the clock leaf of ``irq_enable_q`` are
+timed again as well, because that leaf net is touched and routed again.
+The shortest new paths end at ``error_enable_q``: the core reset through
+the NOR2, and the flop's own loop through its AO22 and NOR2.
+
 Reference model
 ---------------
 

@@ -1,5 +1,5 @@
 # Attribute decoder sign-off configuration, LPDDR5X-8000 speed grade
-include = ["signoff/attr_decoder.limits.toml", "signoff/attr_decoder_common.toml", "signoff/bumps.toml", "signoff/power_$variant.toml", "signoff/faults.toml"]
+include = ["signoff/attr_decoder.limits.toml", "signoff/attr_decoder_common.toml", "signoff/base_layout.toml", "signoff/bumps.toml", "signoff/power_$variant.toml", "signoff/faults.toml"]
 name = "attr_decoder-$variant"
 design = "design.json"
 patience = 3

@@ -1,6 +1,6 @@
 # Attribute decoder sign-off configuration, LPDDR5X-8533 speed grade
 # The same layout as the 8000 grade, timed with the 0.9375 ns core clock.
-include = ["signoff/attr_decoder_8533.limits.toml", "signoff/attr_decoder_common.toml", "signoff/bumps.toml", "signoff/power_8533_$variant.toml", "signoff/faults.toml"]
+include = ["signoff/attr_decoder_8533.limits.toml", "signoff/attr_decoder_common.toml", "signoff/base_layout.toml", "signoff/bumps.toml", "signoff/power_8533_$variant.toml", "signoff/faults.toml"]
 name = "attr_decoder_8533-$variant"
 design = "design_8533.json"
 patience = 3

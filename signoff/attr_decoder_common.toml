@@ -1,10 +1,6 @@
 # Attribute decoder sign-off settings shared by both speed grades
-# The speed grade's configuration sets grade, which picks the core period file.
-
-[files]
-synth = "build/synth/attr_decoder.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+# The speed grade's configuration sets grade, which picks the core period file,
+# and the layout's settings name its files.
 
 # modes
 [[mode]]
@@ -31,11 +27,6 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 lib = "build/targets/lib/fakeram_256x64.lib"
 model = ["tb/models/fakeram_256x64.sv"]
-
-# bump sources, regenerated from the final layout
-[[rebuilt]]
-committed = "signoff/bumps.toml"
-built = "build/targets/bumps.toml"
 
 # ports fixed by the interface
 [[allow]]

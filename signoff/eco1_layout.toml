@@ -1,0 +1,42 @@
+# Metal revision 1 on the release 1.2 base layers
+
+# The synthesized netlist is the patched RTL resynthesized with the base's own
+# settings, which the equivalence check compares with the layout's netlist.
+[files]
+synth = "build/eco/synth/attr_decoder.v"
+def = "build/eco/final.def"
+gds = "build/eco/final.gds"
+
+# bump sources, regenerated from the final layout
+[[rebuilt]]
+committed = "signoff/bumps.toml"
+built = "build/eco/targets/bumps.toml"
+
+# A change in metal alone: every cell, its place and its threshold stay as the
+# base has them, and only the nets whose pins the change moves are rerouted.
+[frozen]
+start = "build/flow/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The 28 nets of eco/connections.tsv: 12 new nets and 16 base nets that gain or
+# lose a pin, the two clusters' tie nets among them
+[[goal]]
+figure = "nets_rerouted"
+min = 28
+max = 28

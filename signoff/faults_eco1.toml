@@ -1,0 +1,72 @@
+# Planted faults for the project's own checks on the metal revision 1 layout
+# Each build damages a built file of the copy, or patches a source that its
+# check rebuilds, and each needs list names the built files that the check reads.
+
+# chain check
+[[fault]]
+name = "chain_unbalanced"
+build = "python3 tests/faults/damage_chains.py build/eco/scan_chains.json unbalanced"
+command = "make eco_scan_check_routed"
+says = "differ by more than 5%"
+needs = [
+  "build/eco/scan_chains.json",
+  "build/flow/results/asap7/attr_decoder/eco1/6_final.odb",
+  "build/eco/final.def",
+]
+
+[[fault]]
+name = "chain_ends_on_synchronizer"
+build = "python3 tests/faults/damage_chains.py build/eco/scan_chains.json synchronizer_end"
+command = "make eco_scan_check_routed"
+says = "ends on the synchronizer stage"
+needs = [
+  "build/eco/scan_chains.json",
+  "build/flow/results/asap7/attr_decoder/eco1/6_final.odb",
+  "build/eco/final.def",
+]
+
+# shift simulation
+[[fault]]
+name = "groups_share_enable"
+build = "python3 tests/faults/shared_enable.py build/eco/scan/routed.v --group 3 --enable-of 2"
+command = "make eco_scan_sim_routed"
+says = "group 3 clock is 1, group 2 expected alone"
+release = true
+needs = [
+  "build/eco/scan_chains.json",
+  "build/flow/results/asap7/attr_decoder/eco1/6_final.odb",
+  "build/eco/scan/routed.v",
+]
+
+# targets script
+[[fault]]
+name = "regular_cells_on_slvt"
+build = "python3 tests/faults/vt_swap.py build/eco/final.def --old R --new SL"
+command = "make eco_targets"
+says = "FAIL  SLVT cells"
+needs = [
+  "build/eco/final.def",
+  "build/eco/targets/final.spef",
+]
+
+# four-state reset run
+[[fault]]
+name = "skid_open_without_reset"
+patch = "tests/faults/skid_open_no_reset.patch"
+command = "make eco_reset_xsim"
+says = "geom_ready x res_ready x"
+
+# equivalence run
+# The copy lies at another path, and the flow's stamps hold absolute paths, so
+# make would redo synthesis and placement. The two -o options keep the built
+# netlist and the placed database as they are.
+[[fault]]
+name = "changed_gate"
+build = "make -f tests/faults/faults.mk changed_gate"
+command = 'make equiv EQUIV_THREADS=4 -o "$(pwd)/build/synth/attr_decoder.v" -o "$(pwd)/build/flow/results/asap7/attr_decoder/base/3_3_place_gp.odb"'
+says = "FAIL: equiv, no proof"
+needs = [
+  "build/flow/results/asap7/attr_decoder/base/3_3_place_gp.odb",
+  "build/synth/attr_decoder.v",
+  "build/synth/stages",
+]
