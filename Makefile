@@ -24,6 +24,18 @@ SIGNOFF_NAME_base_8533 = attr_decoder_8533
 SIGNOFF_NAME_eco1_8000 = attr_decoder_eco1
 SIGNOFF_NAME_eco1_8533 = attr_decoder_eco1_8533
 SIGNOFF_NAME = $(SIGNOFF_NAME_$(LAYOUT)_$(GRADE))
+
+# Views and reports of metal revision 1, the layout that ships from release 1.3
+ifeq ($(LAYOUT),eco1)
+VIEW_VARIANT = eco1
+VIEW_LAYOUT_DIR = $(CURDIR)/build/eco
+VIEW_CHAINS = $(CURDIR)/build/eco/scan_chains.json
+VIEWS_DIR = $(CURDIR)/build/eco/views
+REPORTS_DIR = build/eco/reports/$(GRADE)
+REPORT_DEF = build/eco/final.def
+FINAL_DEF = build/eco/final.def
+TARGETS_DIR = $(CURDIR)/build/eco/targets
+endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 BENCH_PERIOD_NS = $(CORE_PERIOD_NS_$(GRADE))
 

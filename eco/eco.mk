@@ -129,7 +129,7 @@ eco_signoff_inputs:
 	$(MAKE) --no-print-directory -C $(ECO_ROOT) bumps $(ECO_CHECK_VARS)
 
 # Equivalence of the layout's netlist with the patched RTL
-eco_equiv:
+eco_equiv: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory -C $(ECO_ROOT) equiv $(ECO_EQUIV_VARS)
 
 # Setup at SS and hold at FF through the change in every mode, on the wires that
@@ -148,3 +148,9 @@ eco_paths:
 	exit $$status
 
 .PHONY: eco_paths
+
+# Reference model of the patched copy
+eco_model_test: $(ECO_SRC)/applied
+	cd $(ECO_SRC) && $(PYTHON) -m unittest model/test_model.py
+
+.PHONY: eco_model_test

@@ -1,6 +1,14 @@
 # Hand-off views
 
-VIEWS_DIR = $(PROJECT_ROOT)/build/views
+VIEWS_DIR ?= $(PROJECT_ROOT)/build/views
+
+# Layout that the views describe: the flow variant of its final database, the
+# folder of its final DEF and GDS, and its chain definition
+VIEW_VARIANT ?= eco
+VIEW_LAYOUT_DIR ?= $(FLOW_DIR)
+VIEW_CHAINS ?= $(FLOW_RESULTS)/scan_chains_cts.json
+VIEW_RESULTS = $(FLOW_DIR)/results/asap7/$(FLOW_DESIGN)/$(VIEW_VARIANT)
+VIEW_LOGS = $(FLOW_DIR)/logs/asap7/$(FLOW_DESIGN)/$(VIEW_VARIANT)
 # The functional mode has a view for each speed grade, func for the 8000 grade
 # and func_8533 for the faster one. Shift and capture run on the test clock alone.
 VIEW_MODES = func func_8533 shift capture
@@ -12,7 +20,7 @@ VIEW_SETTINGS_TCL = $(PROJECT_ROOT)/tools/view_settings.tcl
 VIEW_DESIGN = $(VIEWS_DIR)/$(FLOW_DESIGN)
 
 # Each view is written in a session of its own from the final database
-VIEWS_RUN = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(VIEW_THREADS) run RUN_SCRIPT=$(VIEWS_SCRIPT) VIEWS_DIR=$(VIEWS_DIR) \
+VIEWS_RUN = $(ORFS) FLOW_VARIANT=$(VIEW_VARIANT) NUM_CORES=$(VIEW_THREADS) run RUN_SCRIPT=$(VIEWS_SCRIPT) VIEWS_DIR=$(VIEWS_DIR) \
   VIEW_SETTINGS_TCL=$(VIEW_SETTINGS_TCL)
 
 # The timing views and the mode constraints leave out the board's driving cells
@@ -51,11 +59,11 @@ $(eval $(call model_sdc,shift,shift,))
 $(eval $(call model_sdc,capture,capture,))
 
 # Parasitics, one extraction a corner
-$(VIEW_DESIGN)_%.spef: $(FLOW_DIR)/final.gds $(VIEWS_SCRIPT)
+$(VIEW_DESIGN)_%.spef: $(VIEW_LAYOUT_DIR)/final.gds $(VIEWS_SCRIPT)
 	@mkdir -p $(VIEWS_DIR)
 	@echo "Extracting the $* parasitics"
 	@$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_$*_parasitics VIEW_STEP=parasitics VIEW_CORNER=$* > /dev/null \
-	  || { tail -20 $(ECO_LOGS)/7_views_$*_parasitics.log; exit 1; }
+	  || { tail -20 $(VIEW_LOGS)/7_views_$*_parasitics.log; exit 1; }
 
 # Timing view of each mode and corner, and each mode's constraints from the slow session
 define timing_view
@@ -63,34 +71,34 @@ $(VIEW_DESIGN)_$(1)_$(2).lib $(if $(filter ss,$(2)),$(VIEW_DESIGN)_$(1).sdc) &: 
     $(VIEW_DESIGN)_$(2).spef $(VIEWS_DIR)/model/$(1).sdc $(VIEWS_SCRIPT) $(VIEW_SETTINGS_TCL)
 	@echo "Writing the $(1) timing view at $(2)"
 	@$$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_$(1)_$(2) VIEW_STEP=timing VIEW_MODE=$(1) VIEW_CORNER=$(2) > /dev/null \
-	  || { tail -20 $(ECO_LOGS)/7_views_$(1)_$(2).log; exit 1; }
-	@grep "^worst slack" $(ECO_LOGS)/7_views_$(1)_$(2).log
+	  || { tail -20 $(VIEW_LOGS)/7_views_$(1)_$(2).log; exit 1; }
+	@grep "^worst slack" $(VIEW_LOGS)/7_views_$(1)_$(2).log
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
 
 # Abstract, checked as it is read back
-$(VIEW_DESIGN).lef: $(FLOW_DIR)/final.gds $(VIEWS_SCRIPT)
+$(VIEW_DESIGN).lef: $(VIEW_LAYOUT_DIR)/final.gds $(VIEWS_SCRIPT)
 	@mkdir -p $(VIEWS_DIR)
 	@echo "Writing the abstract"
 	@$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_abstract VIEW_STEP=abstract VIEW_CORNER=ss VIEW_PIN_LAYER=$(VIEW_PIN_LAYER) > /dev/null \
-	  || { grep FAIL $(ECO_LOGS)/7_views_abstract.log || tail -20 $(ECO_LOGS)/7_views_abstract.log; exit 1; }
-	@grep "^Wrote" $(ECO_LOGS)/7_views_abstract.log
+	  || { grep FAIL $(VIEW_LOGS)/7_views_abstract.log || tail -20 $(VIEW_LOGS)/7_views_abstract.log; exit 1; }
+	@grep "^Wrote" $(VIEW_LOGS)/7_views_abstract.log
 
 # Layout, netlist and chain definition
-$(VIEW_DESIGN).gds: $(FLOW_DIR)/final.gds
+$(VIEW_DESIGN).gds: $(VIEW_LAYOUT_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEW_DESIGN).v: $(FLOW_DIR)/final.gds
+$(VIEW_DESIGN).v: $(VIEW_LAYOUT_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
-	cp $(ECO_RESULTS)/6_final.v $@
+	cp $(VIEW_RESULTS)/6_final.v $@
 
-$(VIEW_DESIGN)_scan_chains.json: $(FLOW_DIR)/final.gds
+$(VIEW_DESIGN)_scan_chains.json: $(VIEW_LAYOUT_DIR)/final.gds $(VIEW_CHAINS)
 	@mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_RESULTS)/scan_chains_cts.json $@
+	cp $(VIEW_CHAINS) $@
 
 $(VIEW_DESIGN)_scan_chains.txt: $(VIEW_DESIGN)_scan_chains.json $(PROJECT_ROOT)/scripts/chain_text.py
-	$(PYTHON) $(PROJECT_ROOT)/scripts/chain_text.py --chains $< --def $(FLOW_DIR)/final.def --out $@
+	$(PYTHON) $(PROJECT_ROOT)/scripts/chain_text.py --chains $< --def $(VIEW_LAYOUT_DIR)/final.def --out $@
 
 VIEW_FILES = $(VIEW_DESIGN).gds $(VIEW_DESIGN).v $(VIEW_DESIGN).lef \
   $(foreach corner,$(VIEW_CORNERS),$(VIEW_DESIGN)_$(corner).spef) \

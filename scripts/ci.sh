@@ -47,4 +47,15 @@ echo "== sign-off early, both speed grades"
 signoff run $config -j $threads --out build/signoff/ci_early --early $placed_def
 signoff run signoff/attr_decoder_8533.toml -j $threads --out build/signoff/ci_early_8533 --early $placed_def
 
+# Metal revision 1: the patched RTL and bench, and the early checks on its
+# resynthesized netlist. Its layout starts from the routed base, which CI does not build.
+echo "== metal revision 1: patched sources and resynthesis"
+make --no-print-directory FLOW_THREADS=$threads eco_synth
+make --no-print-directory eco_model_test
+echo "== sign-off of metal revision 1: lock, design, bench"
+signoff run signoff/attr_decoder_eco1.toml -j $threads --out build/signoff/ci_eco1_function --only lock,design,bench
+echo "== sign-off early of metal revision 1, both speed grades"
+signoff run signoff/attr_decoder_eco1.toml -j $threads --out build/signoff/ci_eco1_early --early build/eco/synth/attr_decoder.v
+signoff run signoff/attr_decoder_eco1_8533.toml -j $threads --out build/signoff/ci_eco1_early_8533 --early build/eco/synth/attr_decoder.v
+
 echo "CI PASS"

@@ -3,9 +3,9 @@
 REPORTS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PYTHON ?= python3
 PYTHON_EXE ?= python3
-REPORTS_DIR = build/reports/$(GRADE)
+REPORTS_DIR ?= build/reports/$(GRADE)
 REPORT_MODES = func shift capture
-REPORT_DEF = build/flow/final.def
+REPORT_DEF ?= build/flow/final.def
 REPORT_SIGNOFF = build/signoff/$(SIGNOFF_NAME)-dense
 REPORT_SOURCES = signoff/bumps.toml
 
@@ -26,7 +26,7 @@ reports: leakage
 	  $(PYTHON_EXE) scripts/drop_map.py --ir $$folder/ir --workload $$name \
 	    --def $(REPORT_DEF) --sources $(REPORT_SOURCES) --out $(REPORTS_DIR) || exit 1; \
 	done
-	cd $(REPORTS_ROOT) && $(PYTHON) scripts/power_summary.py --leakage build/targets/leakage.txt \
+	cd $(REPORTS_ROOT) && $(PYTHON) scripts/power_summary.py --leakage $(TARGETS_DIR)/leakage.txt \
 	  --signoff $(foreach workload,$(IR_WORKLOADS),build/signoff/$(lastword $(subst :, ,$(workload)))) \
 	  --out $(REPORTS_DIR)/power.txt
 	@ls -l $(REPORTS_ROOT)/$(REPORTS_DIR)

@@ -57,16 +57,16 @@ command = "make eco_reset_xsim"
 says = "geom_ready x res_ready x"
 
 # equivalence run
-# The copy lies at another path, and the flow's stamps hold absolute paths, so
-# make would redo synthesis and placement. The two -o options keep the built
-# netlist and the placed database as they are.
+# The changed gate is planted in the metal revision 1 database, which the
+# equivalence run compares with the patched RTL.
 [[fault]]
 name = "changed_gate"
-build = "make -f tests/faults/faults.mk changed_gate"
-command = 'make equiv EQUIV_THREADS=4 -o "$(pwd)/build/synth/attr_decoder.v" -o "$(pwd)/build/flow/results/asap7/attr_decoder/base/3_3_place_gp.odb"'
+build = "make -f tests/faults/faults.mk changed_gate FAULT_PLACED_DB=build/flow/results/asap7/attr_decoder/eco1/6_final.odb"
+command = "make eco_equiv EQUIV_THREADS=4"
 says = "FAIL: equiv, no proof"
 needs = [
-  "build/flow/results/asap7/attr_decoder/base/3_3_place_gp.odb",
-  "build/synth/attr_decoder.v",
-  "build/synth/stages",
+  "build/flow/results/asap7/attr_decoder/eco1/6_final.odb",
+  "build/eco/synth/attr_decoder.v",
+  "build/eco/synth/stages",
+  "build/eco/stamps/synth.hash",
 ]
