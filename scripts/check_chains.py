@@ -7,12 +7,15 @@ import re
 import sys
 from collections import Counter
 
+from check_spares import read_used
+
 CHAINS = 16
 GROUPS = 4
 BALANCE = 0.05
 GROUP_GATE = re.compile(r"^u_clock_ctrl\.u_group_gate\\?\[(\d)\\?\]\.u_gate\.u_icg$")
 CFG_GATE = "u_clock_ctrl.u_cfg_gate.u_icg"
 # Spare flops belong to no chain until a metal fix uses them, and their clocks are tied.
+# A used spare flop, named by the fix's connection list, belongs to its chain.
 SPARE_FLOP = re.compile(r"^spare_c\d+_flop$")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 MAX_DEPTH = 200
@@ -154,7 +157,7 @@ class Design:
         raise Failure(f"no clock root found within {MAX_DEPTH} cells of {flop}")
 
 
-def check(chains, design):
+def check(chains, design, used_flops=None):
     faults = []
 
     # Count chains and groups
@@ -199,15 +202,24 @@ def check(chains, design):
                 faults.append(f"chain {chain['chain']}: {flop} is not in the DEF")
             elif not master.startswith("SDFH"):
                 faults.append(f"chain {chain['chain']}: {flop} is a {master}")
+    listed = used_flops is not None
+    used_flops = used_flops or frozenset()
     spares = 0
     for instance, master in design.masters.items():
-        if SPARE_FLOP.match(instance):
+        if SPARE_FLOP.match(instance) and instance not in used_flops:
             spares += 1
             if instance in placed:
-                faults.append(f"spare flop {instance} is in chain {placed[instance]}")
+                faults.append(f"spare flop {instance} is in chain {placed[instance]}"
+                              + (", and the list does not name it" if listed else ""))
         elif master.startswith("SDFH") and instance not in placed:
-            faults.append(f"scan flop {instance} is in no chain")
-    print(f"{spares} spare flops, in no chain")
+            faults.append(f"{'used spare' if instance in used_flops else 'scan'} flop {instance} is in no chain")
+    for flop in sorted(used_flops - set(design.masters)):
+        faults.append(f"used spare flop {flop} is not in the DEF")
+    if listed:
+        where = ", ".join(f"{flop} in chain {placed[flop]}" for flop in sorted(used_flops) if flop in placed)
+        print(f"{spares} spare flops in no chain, {len(used_flops)} used by the list ({where or 'in no chain'})")
+    else:
+        print(f"{spares} spare flops, in no chain")
     if faults:
         return faults
 
@@ -253,16 +265,25 @@ def main():
     parser = argparse.ArgumentParser(description="Check a scan chain definition against a placed or routed DEF.")
     parser.add_argument("--chains", required=True, help="chain definition (JSON)")
     parser.add_argument("--def", dest="def_path", required=True, help="DEF of the same layout")
+    parser.add_argument("--used", help="pin connections of a metal change, whose spare flops join chains")
     args = parser.parse_args()
 
     try:
+        used_flops = None
+        if args.used:
+            print(f"Reading {args.used}")
+            try:
+                used_flops = frozenset(row["instance"] for row in read_used(args.used) if SPARE_FLOP.match(row["instance"]))
+            except (OSError, ValueError) as error:
+                raise Failure(f"cannot read the connection list: {error}")
+            print(f"  used spare flops: {' '.join(sorted(used_flops)) or 'none'}")
         print(f"Reading {args.chains}")
         chains = read_definition(args.chains)
         print(f"Reading {args.def_path}")
         design = Design(*read_def(args.def_path))
         print(f"  {len(design.masters)} components, {len(design.nets)} nets")
         print("Checking chains")
-        faults = check(chains, design)
+        faults = check(chains, design, used_flops)
     except Failure as error:
         faults = [str(error)]
 

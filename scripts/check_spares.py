@@ -98,6 +98,23 @@ def read_netlist_cells(path):
     return names
 
 
+def read_used(path):
+    """Pin connections of a metal change: instance, pin, net and meaning."""
+    rows = []
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4 or not all(field.strip() for field in fields[:3]):
+                raise ValueError(f"{path}:{number}: unparsed row: {line.strip()[:120]}")
+            rows.append({"instance": fields[0].replace("\\", ""), "pin": fields[1],
+                         "net": fields[2].replace("\\", ""), "meaning": fields[3]})
+    if not rows:
+        raise ValueError(f"{path} lists no connection")
+    return rows
+
+
 def read_plan(path):
     with open(path) as plan:
         rows = list(csv.DictReader(plan, delimiter="\t"))
@@ -112,6 +129,7 @@ def main():
     parser.add_argument("--plan", required=True, help="spare cell plan written by the placement stage")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--synth", required=True, help="synthesized netlist, whose cells the distance bound covers")
+    parser.add_argument("--used", help="pin connections of a metal change, whose spare cells are in use")
     args = parser.parse_args()
 
     failures = []
@@ -127,6 +145,7 @@ def main():
         components, nets = read_def(args.def_file)
         plan = read_plan(args.plan)
         synthesized = read_netlist_cells(args.synth)
+        changes = read_used(args.used) if args.used else []
     except (OSError, ValueError, KeyError, AttributeError) as error:
         print(f"FAIL  {error}")
         print("Spare cells: FAIL")
@@ -137,6 +156,16 @@ def main():
     for net, pins in nets.items():
         for inst, pin in pins:
             pin_net[(inst, pin)] = net
+
+    # Listed connections of a metal change in the layout
+    listed = {(row["instance"], row["pin"]): row["net"] for row in changes}
+    if changes:
+        misplaced = [f"{instance}/{pin} on {pin_net.get((instance, pin), 'no net')}, {net} listed"
+                     for (instance, pin), net in listed.items() if pin_net.get((instance, pin)) != net]
+        check(not misplaced, f"{len(listed)} listed connections of {args.used} in the layout "
+                             f"(not: {'; '.join(misplaced[:4])})")
+        used_spares = sorted({instance for instance, _ in listed if SPARE.match(instance)})
+        print(f"{len(used_spares)} spare cells in use by the list: {' '.join(used_spares)}")
 
     # Every planned spare at its planned point, fixed, and no other spare
     spares = {name: comp for name, comp in components.items() if SPARE.match(name)}
@@ -150,9 +179,10 @@ def main():
     unplanned = sorted(set(spares) - {row["instance"] for row in plan})
     check(not unplanned, f"no spare cell outside the plan (found: {' '.join(unplanned[:5])})")
 
-    # Inputs tied to the cluster's own tie cell, outputs open
+    # Inputs tied to the cluster's own tie cell, outputs open, but for listed pins
     untied = []
     loaded = []
+    unloaded = []
     for name, comp in sorted(spares.items()):
         cluster = SPARE.match(name).group(1)
         master = masters.get(comp["master"])
@@ -164,6 +194,10 @@ def main():
                 continue
             net = pin_net.get((name, pin))
             others = [(inst, other) for inst, other in nets.get(net, []) if (inst, other) != (name, pin)]
+            if (name, pin) in listed:
+                if info["direction"] != "INPUT" and not others:
+                    unloaded.append(f"{name}/{pin}")
+                continue
             if info["direction"] == "INPUT":
                 drivers = [inst for inst, _ in others
                            if components.get(inst, {}).get("master") in TIE_MASTERS
@@ -178,6 +212,8 @@ def main():
                 loaded.append(f"{name}/{pin} -> {others[0][0]}")
     check(not untied, f"every spare input tied to its cluster's tie cell (untied: {' '.join(untied[:5])})")
     check(not loaded, f"no spare output loaded (loaded: {' '.join(loaded[:5])})")
+    if changes:
+        check(not unloaded, f"every listed spare output loaded (open: {' '.join(unloaded[:5])})")
 
     # Revision cells: a fixed tie-high and tie-low pair a bit, side by side, the bit on one of them
     pairs = {}
@@ -208,6 +244,23 @@ def main():
                       f"({'; '.join(faults[:4])})")
     print(f"metal revision wired as 0x{metal_value:02x}")
 
+    # A bit that the list moves drives from the cell whose net it names. Every other
+    # bit stays on its tie-low cell, as the release 1.2 base is metal revision 0.
+    if changes:
+        listed_nets = set(listed.values())
+        expected_value = 0
+        moved = []
+        for bit in range(REVISION_BITS):
+            pair = pairs.get(bit, {})
+            if "high" in pair and pin_net.get((pair["high"][0], "H")) in listed_nets:
+                expected_value |= 1 << bit
+                moved.append(f"bit {bit} to tie-high")
+            elif "low" in pair and pin_net.get((pair["low"][0], "L")) in listed_nets:
+                moved.append(f"bit {bit} to tie-low")
+        check(metal_value == expected_value and not faults,
+              f"metal revision 0x{metal_value:02x}, 0x{expected_value:02x} expected from the list "
+              f"({', '.join(moved) or 'no bit moved'}{', with faulty revision pairs' if faults else ''})")
+
     # Each bit's net must reach its own bit of the read data register through logic,
     # or synthesis took the constant in and a metal change would read nothing new
     unread = []
@@ -215,8 +268,8 @@ def main():
         pair = pairs.get(bit, {})
         start = [pin_net.get((name, "H" if kind == "high" else "L")) for kind, (name, _) in pair.items()]
         start = [net for net in start if net and len(nets.get(net, [])) > 1]
-        reached = set()
-        seen = set(start)
+        reached = {}
+        seen = {net: None for net in start}
         frontier = list(start)
         for _ in range(REVISION_DEPTH):
             following = []
@@ -226,16 +279,26 @@ def main():
                     if master is None or master["pins"].get(pin, {}).get("direction") != "INPUT":
                         continue
                     if components[inst]["master"].startswith(("SDF", "DFF")):
-                        reached.add(inst)
+                        reached.setdefault(inst, net)
                         continue
                     for other, info in master["pins"].items():
                         following_net = pin_net.get((inst, other))
                         if info["direction"] == "OUTPUT" and following_net and following_net not in seen:
-                            seen.add(following_net)
+                            seen[following_net] = (inst, net)
                             following.append(following_net)
             frontier = following
-        if not any(name.startswith(f"u_reg_file.read_data_q[{bit}]") for name in reached):
+        register = [name for name in reached if name.startswith(f"u_reg_file.read_data_q[{bit}]")]
+        if not register:
             unread.append(str(bit))
+        elif changes:
+            path = []
+            net = reached[register[0]]
+            while seen.get(net):
+                path.append(seen[net][0])
+                net = seen[net][1]
+            spares_on_path = [inst for inst in reversed(path) if SPARE.match(inst)]
+            print(f"revision bit {bit} reaches {register[0]} through {len(path)} cell{'s' if len(path) != 1 else ''}"
+                  + (f", spare cells {' '.join(spares_on_path)} among them" if spares_on_path else ""))
     check(not unread, f"every revision bit reaches its read data register bit (not: {' '.join(unread)})")
 
     # Share of standard cell area and distance to the nearest cluster. The bound holds

@@ -7,7 +7,7 @@ endif
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
-TARGETS_DIR = $(TARGETS_ROOT)/build/targets
+TARGETS_DIR ?= $(TARGETS_ROOT)/build/targets
 TARGETS_PLATFORM = $(FLOW_HOME)/platforms/asap7
 FINAL_DEF ?= build/flow/final.def
 PLACED_DEF ?= build/flow/results/asap7/attr_decoder/base/3_5_place_dp.def
@@ -21,7 +21,8 @@ TARGET_LEFS = $(TARGETS_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(TARGETS_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(TARGETS_PLATFORM)/lef/fakeram_256x128.lef \
   $(TARGETS_PLATFORM)/lef/fakeram_256x64.lef
-MACRO_LIBS = $(TARGETS_DIR)/lib/fakeram_256x128.lib $(TARGETS_DIR)/lib/fakeram_256x64.lib
+MACRO_LIB_DIR = $(TARGETS_ROOT)/build/targets/lib
+MACRO_LIBS = $(MACRO_LIB_DIR)/fakeram_256x128.lib $(MACRO_LIB_DIR)/fakeram_256x64.lib
 FINAL_SPEF = $(TARGETS_DIR)/$(notdir $(FINAL_DEF:.def=.spef))
 
 CHECK_CELLS = $(PYTHON) $(TARGETS_ROOT)/scripts/check_cells.py
@@ -37,7 +38,7 @@ SKEW_LINES = -e 'sinks' -e 'first ' -e 'FAIL' -e 'PASS' -e 'shifts with' -e 'out
 # Macro Liberty without power groups, read by sign-off
 KIT_MACRO_LIBS = $(TARGETS_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(TARGETS_PLATFORM)/lib/NLDM/fakeram_256x64.lib
 $(MACRO_LIBS) &: $(TARGETS_ROOT)/scripts/strip_macro_power.py $(KIT_MACRO_LIBS)
-	$(PYTHON) $(TARGETS_ROOT)/scripts/strip_macro_power.py $(KIT_MACRO_LIBS) --out $(TARGETS_DIR)/lib
+	$(PYTHON) $(TARGETS_ROOT)/scripts/strip_macro_power.py $(KIT_MACRO_LIBS) --out $(MACRO_LIB_DIR)
 
 macro_libs: $(MACRO_LIBS)
 
@@ -178,26 +179,41 @@ targets_test: $(FINAL_SPEF)
 	expect_line leakage_no_layout "FAIL  .*missing.def is missing"; \
 	echo "Bad inputs: 8 failed as expected, and the good cell case passed"
 
-# Spare and revision cells, against the plan that the placement stage wrote
+# Spare and revision cells, against the plan that the placement stage wrote.
+# SPARE_USED names the pin connections of a metal change, whose spares are in use.
 SPARE_PLAN ?= build/flow/results/asap7/attr_decoder/base/3_3_spares.tsv
 SPARE_DEF ?= $(FINAL_DEF)
 SPARE_SYNTH ?= build/synth/attr_decoder.v
+SPARE_USED ?=
+SPARE_USED_OPTION = $(if $(SPARE_USED),--used $(SPARE_USED))
 CHECK_SPARES = $(PYTHON) $(TARGETS_ROOT)/scripts/check_spares.py
 spares:
-	@cd $(TARGETS_ROOT) && $(CHECK_SPARES) $(SPARE_DEF) --plan $(SPARE_PLAN) --synth $(SPARE_SYNTH) --lef $(TARGET_LEFS)
+	@cd $(TARGETS_ROOT) && $(CHECK_SPARES) $(SPARE_DEF) --plan $(SPARE_PLAN) --synth $(SPARE_SYNTH) --lef $(TARGET_LEFS) $(SPARE_USED_OPTION)
 
 # The spare check must fail on a moved spare, an untied input, a loaded output, a
-# revision bit driven from both cells and one that reaches no read logic
+# revision bit driven from both cells and one that reaches no read logic. With a
+# metal change it must also fail on one more spare in use than the list names, a
+# list that leaves out a used spare and one that leaves out the revision change.
 BAD_SPARES_DIR = $(TARGETS_DIR)/bad_spares
+SPARE_LAYOUT_CASES = moved untied loaded revision_both revision_unread $(if $(SPARE_USED),unlisted_gate)
+SPARE_LIST_CASES = $(if $(SPARE_USED),unlisted_spare unlisted_revision)
 spares_test:
 	@mkdir -p $(BAD_SPARES_DIR)
-	@cd $(TARGETS_ROOT) && $(PYTHON) scripts/spare_faults.py $(SPARE_DEF) --out $(BAD_SPARES_DIR) && \
-	for case in moved untied loaded revision_both revision_unread; do \
+	@cd $(TARGETS_ROOT) && $(PYTHON) scripts/spare_faults.py $(SPARE_DEF) --out $(BAD_SPARES_DIR) $(SPARE_USED_OPTION) && \
+	for case in $(SPARE_LAYOUT_CASES); do \
 	  echo "Expecting the spare check to fail on $$case"; \
 	  if $(CHECK_SPARES) $(BAD_SPARES_DIR)/$$case.def --plan $(SPARE_PLAN) --synth $(SPARE_SYNTH) --lef $(TARGET_LEFS) \
-	      > $(BAD_SPARES_DIR)/$$case.log 2>&1; then \
+	      $(SPARE_USED_OPTION) > $(BAD_SPARES_DIR)/$$case.log 2>&1; then \
+	    echo "FAIL: $$case passed"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(BAD_SPARES_DIR)/$$case.log; \
+	done && \
+	for case in $(SPARE_LIST_CASES); do \
+	  echo "Expecting the spare check to fail on $$case"; \
+	  if $(CHECK_SPARES) $(SPARE_DEF) --plan $(SPARE_PLAN) --synth $(SPARE_SYNTH) --lef $(TARGET_LEFS) \
+	      --used $(BAD_SPARES_DIR)/$$case.tsv > $(BAD_SPARES_DIR)/$$case.log 2>&1; then \
 	    echo "FAIL: $$case passed"; exit 1; \
 	  fi; \
 	  grep '^FAIL' $(BAD_SPARES_DIR)/$$case.log; \
 	done
-	@echo "Bad spare layouts: 5 failed as expected"
+	@echo "Bad spare layouts: $(words $(SPARE_LAYOUT_CASES) $(SPARE_LIST_CASES)) failed as expected"

@@ -5,7 +5,10 @@ import argparse
 import copy
 import json
 import os
+import re
 import sys
+
+SPARE_FLOP = re.compile(r"^spare_c\d+_flop$")
 
 
 def swapped(data):
@@ -38,14 +41,48 @@ def wrong_group(data):
     return f"{moved} moved from chain 4 (group 1) to chain 0 (group 0)"
 
 
-CASES = {"swapped": swapped, "meta_end": meta_end, "short_chain": short_chain, "wrong_group": wrong_group}
+def read_list(path):
+    with open(path) as handle:
+        lines = handle.readlines()
+    rows = [line for line in lines if line.strip() and not line.startswith("#")]
+    flops = sorted({line.split("\t")[0] for line in rows if SPARE_FLOP.match(line.split("\t")[0])})
+    if not flops:
+        raise SystemExit(f"FAIL: {path} uses no spare flop")
+    return lines, flops
+
+
+def used_left_out(data, used):
+    _, flops = read_list(used)
+    removed = []
+    for chain in data["chains"]:
+        kept = [flop for flop in chain["flops"] if flop not in flops]
+        if len(kept) != len(chain["flops"]):
+            removed.append(f"chain {chain['chain']}")
+        chain["flops"] = kept
+    if not removed:
+        raise SystemExit(f"FAIL: no chain holds {' '.join(flops)}")
+    return f"{' '.join(flops)} left out of {', '.join(removed)}"
+
+
+CASES = {"swapped": swapped, "meta_end": meta_end, "short_chain": short_chain, "wrong_group": wrong_group,
+         "used_left_out": used_left_out}
+USED_CASES = {"used_left_out"}
+
+
+def write_unlisted_flop(used, path):
+    """Write a copy of the connection list without its spare flops."""
+    lines, flops = read_list(used)
+    with open(path, "w") as handle:
+        handle.writelines(line for line in lines if line.split("\t")[0] not in flops)
+    return f"the list without {' '.join(flops)}"
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write faulty copies of a chain definition.")
     parser.add_argument("chains", help="chain definition (JSON)")
     parser.add_argument("--out", required=True, help="folder for the copies")
-    parser.add_argument("cases", nargs="*", default=sorted(CASES))
+    parser.add_argument("--used", help="pin connections of a metal change, for the cases of its spare flops")
+    parser.add_argument("cases", nargs="*", default=sorted(set(CASES) - USED_CASES))
     args = parser.parse_intermixed_args()
 
     with open(args.chains) as handle:
@@ -53,8 +90,19 @@ def main():
     original["chains"].sort(key=lambda chain: chain["chain"])
     os.makedirs(args.out, exist_ok=True)
     for case in args.cases:
+        if case == "unlisted_flop":
+            if not args.used:
+                raise SystemExit("FAIL: unlisted_flop needs --used")
+            description = write_unlisted_flop(args.used, os.path.join(args.out, "unlisted_flop.tsv"))
+            print(f"{case}: {description}")
+            continue
         data = copy.deepcopy(original)
-        description = CASES[case](data)
+        if case in USED_CASES:
+            if not args.used:
+                raise SystemExit(f"FAIL: {case} needs --used")
+            description = CASES[case](data, args.used)
+        else:
+            description = CASES[case](data)
         with open(os.path.join(args.out, f"{case}.json"), "w") as handle:
             json.dump(data, handle, indent=1)
         print(f"{case}: {description}")
