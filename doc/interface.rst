@@ -195,11 +195,15 @@ A start error does not by itself mean that no slice started. After a
 register port reset you repeat an access whose acknowledge you lost (see
 `Outcome where requests meet`_). If the first start was accepted, the
 repeat is ignored or rejected and, with ``IRQ_ENABLE[1]`` set, raises
-the start-error interrupt while the slice is pending or running. Before
-you start again, read ``STATUS[1:0]`` and ``SLICES``. A start that is
-pending or active, or a count that has moved on since the start, shows
-that the slice was accepted. Whatever you find, clear ``STATUS[9:8]``, or
-the interrupt stays high.
+the start-error interrupt while the slice is pending or running. A
+pending or active slice alone does not show that your last start was the
+one accepted, because an earlier slice can still be running. Count the
+starts that were accepted instead. After a start error, read ``SLICES``,
+``STATUS`` and ``SLICES`` again until the two counts agree. Your last
+start was accepted exactly when ``SLICES`` plus ``STATUS[0]`` plus
+``STATUS[1]`` equals the number of accepted starts counting this one
+(``SLICES`` wraps at 65,536, so compare modulo that). Whatever you find,
+clear ``STATUS[9:8]``, or the interrupt stays high.
 
 Metal revision 0
 ~~~~~~~~~~~~~~~~

@@ -478,8 +478,9 @@ the bit to one of them, as its ``VALUE`` parameter says (0 in release
 1.2). Both cells are kept by synthesis and by the floorplan, and the
 placement stage fixes each pair beside the read multiplexer that the bit
 feeds. A metal fix moves a bit's net from one cell of its pair to the
-other in the lowest metal and via layers (M1, V1 and M2), so the base
-layers do not change. The spare check traces each bit's net through logic
+other in metal alone, so the base layers do not change. The router may
+take the moved net up to M3 or higher, as in metal revision 1, where bit 0
+runs on M2 and M3. The spare check traces each bit's net through logic
 to its own bit of the read data register, so a bit that synthesis folded
 as a constant would fail. The register has no
 flop, and a write to it changes nothing.
@@ -779,8 +780,11 @@ clock leaf. That chain grows from 543 to 544 flops, against 542 for the
 shortest chain and 548 for the longest, within the 5% balance, and a full
 load still takes four cycles of ``test_clk`` per flop of the longest
 chain. The chain has one inversion more, so the chain definition of
-metal revision 1 must give its new polarities. The other 81 spare
-flops stay in no chain.
+metal revision 1 must give its new polarities. The release 1.2
+definition is wrong for metal revision 1 from flop 281 of chain 0 on, so
+the views of release 1.3 are written from the metal revision 1 layout
+(``make views LAYOUT=eco1``), whose chain definition holds the spare flop.
+The other 81 spare flops stay in no chain.
 
 Timing of the new paths
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -819,8 +823,14 @@ have most of a cycle at either grade.
 Hold is timed again at FF in every mode on the new paths and the two
 shift links. The five flops on the clock leaf of ``irq_enable_q`` are
 timed again as well, because that leaf net is touched and routed again.
-The shortest new paths end at ``error_enable_q``: the core reset through
-the NOR2, and the flop's own loop through its AO22 and NOR2.
+The shortest new path is the shift link from the spare flop into the scan
+input of ``irq_status_q``, which is also timed in functional mode. The
+paths into ``error_enable_q`` (the core reset through the NOR2, and the
+flop's own loop through its AO22 and NOR2) come next. The touched base
+nets are routed whole, so the core reset copy ``net3541`` and the scan
+enable ``net1575`` are routed again too. Their loads see new wire, as do
+the five flops of the rerouted clock leaf, which are clocked about 2 ps
+later.
 
 Reference model
 ---------------

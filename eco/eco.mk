@@ -115,7 +115,8 @@ ECO_CHECK_VARS = FINAL_DEF=build/eco/final.def TARGETS_DIR=$(ECO_DIR)/targets \
   SPARE_USED=eco/connections.tsv \
   SCAN_DIR=$(ECO_DIR)/scan SCAN_ROUTED_DB=$(ECO1_DB) SCAN_ROUTED_DEF=$(ECO_DIR)/final.def SCAN_ROUTED_CHAINS=$(ECO_CHAINS) \
   XSIM_DIR=$(ECO_DIR)/reset_xsim XSIM_NETLIST=$(ECO_DIR)/final.v XSIM_RTL="$(ECO_DESIGN_RTL)"
-ECO_CHECKS = targets targets_test spares spares_test hold_margin scan_check_routed scan_sim_routed reset_xsim reset_xsim_netlist
+ECO_CHECKS = targets targets_test spares spares_test hold_margin scan_check_routed scan_check_test scan_sim_routed scan_sim_test \
+  reset_xsim reset_xsim_netlist
 ECO_EQUIV_VARS = EQUIV_DB=$(ECO1_DB) EQUIV_DIR=$(shell realpath -m $(ECO_DIR))/equiv \
   FLOW_RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) STAMP_DIR=$(ECO_DIR)/stamps
 
@@ -154,3 +155,14 @@ eco_model_test: $(ECO_SRC)/applied
 	cd $(ECO_SRC) && $(PYTHON) -m unittest model/test_model.py
 
 .PHONY: eco_model_test
+
+# Checksums of the metal revision 1 layout, as for the base
+ECO_SUMS ?= $(ECO_ROOT)/runs/eco1_layers.sha256
+eco_sums: $(ECO_DIR)/final.gds
+	cd $(ECO_DIR) && sha256sum $(BASE_FILES) > $(ECO_SUMS)
+	@cat $(ECO_SUMS)
+
+eco_check: $(ECO_DIR)/final.gds
+	cd $(ECO_DIR) && sha256sum -c $(ECO_SUMS)
+
+.PHONY: eco_sums eco_check

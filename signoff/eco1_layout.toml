@@ -14,9 +14,13 @@ built = "build/eco/targets/bumps.toml"
 
 # A change in metal alone: every cell, its place and its threshold stay as the
 # base has them, and only the nets whose pins the change moves are rerouted.
+# The clock tree is held too, so that a clock pin moved to another leaf fails.
+# Its one new sink is the spare flop that takes error_enable_q.
 [frozen]
 start = "build/flow/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_c063_flop"]
+reason = "spare_c063_flop is the one sink that the change adds to the clock tree, on the leaf of irq_enable_q"
 
 [[goal]]
 figure = "cells_added"
