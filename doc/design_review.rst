@@ -361,3 +361,206 @@ release 1.2 from the requirements and those documents alone.
        not move. The allowance is the floorplan check's own tolerance,
        and it rises by the spares' measured share alone (0.337%).
      - ``make targets``.
+
+Review of metal revision 1
+--------------------------
+
+This review read the requirements, the specification with its sections
+on spare cells and on metal revision 1, the interface and integration
+documents, the RTL patch, the connection list and the register file, and
+checked the connection list gate by gate against the release 1.2 routed
+netlist. It compared the revision's routed DEF with the base's net by net
+and timed hold at FF on the revision's extracted wires of the 8533 grade,
+without derating, in every mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 40
+     - The router's incremental mode would reroute neighbours and clock
+       trunks and move clock arrivals on a base with about 10 ps of hold
+       margin at FF.
+     - none (holds)
+     - The plan routes the touched nets in a separate session with every
+       other net held as fixed special wiring and splices them into the
+       patched DEF. The revision's DEF differs from the base's in the
+       wiring of exactly the 28 nets whose pins change, and every other
+       net keeps its base wiring. A router that moved one more net gives
+       29 and fails the goal.
+     - Sign-off ``frozen`` at both ECO levels, with ``nets_rerouted``
+       held to 28 and zero cells added, removed, moved and resized.
+   * - 41
+     - A touched base net is rerouted whole, not only extended. The clock
+       leaf of ``irq_enable_q`` moves from 26.5 um of M7 and 8.5 um of M3
+       to 37.9 um of M5 (38.1 to 44.0 um), so its five flops are clocked
+       about 2 ps later at FF. ``net3541`` (core reset, 12 loads) and
+       ``net1575`` (scan enable, 26 loads) are rerouted whole as well, and
+       the specification does not name them among the paths timed again.
+       It also names the wrong shortest path. The reset and the own loop
+       into ``error_enable_q`` have 59 ps of hold, and the shift link from
+       the spare flop to ``irq_status_q`` has the least, 31.4 ps.
+     - minor
+     - The specification names the two nets and the shortest path. Hold
+       at the five flops of the leaf is at least 26.4 ps (22.6 ps on the
+       base), and every new path has at least 31.4 ps in every mode, so
+       no buffer is needed.
+     - Hold at FF in every mode on ``attr_decoder_eco1`` and
+       ``attr_decoder_eco1_8533``. ``make eco_paths`` at both grades.
+   * - 42
+     - The interface says that a pending or active slice, or a ``SLICES``
+       count that has moved on, shows that a start was accepted. It cannot
+       tell the new slice from one queued before it. Slice A runs and B is
+       pending. The driver starts C, which is rejected (``STATUS[9]``), so
+       the start-error interrupt rises. ``STATUS[1:0]`` reads 3, the rule
+       says accepted, and the driver sleeps until C is done. That is the
+       same hang that the revision was made to end. ``SLICES`` also moves
+       on when A ends.
+     - serious
+     - The driver counts the starts that it has had accepted since the
+       last core reset. After a start error it reads ``SLICES``,
+       ``STATUS`` and ``SLICES`` again until the two counts agree. The
+       start was accepted exactly when ``SLICES + STATUS[0] + STATUS[1]``
+       equals its count with this start included. A slice that ends or
+       becomes active between the reads leaves the sum as it is. The
+       interface now states this rule in place of the former one.
+     - A ``test=start_error`` run: C rejected behind a pending B is read
+       as not accepted, and a start repeated after a ``cfg_rst_n`` pulse
+       in mid-start is read as accepted while its slice runs, with
+       ``cfg_irq`` high until ``STATUS[9:8]`` are cleared.
+   * - 43
+     - No bench run covers the revision. ``make eco_bench`` applies only
+       the RTL patch and runs the release 1.2 bench, which fails
+       ``test=revision``, ``params``, ``core_reset`` and ``cfg_reset``
+       (``REVISION`` reads 0x101, and ``IRQ_ENABLE`` reads 3 after all ones
+       are written). Nothing checks ``IRQ_STATUS[1]``, ``IRQ_ENABLE[1]``,
+       ``cfg_irq`` from a start error, a write to ``IRQ_STATUS[1]``, or a
+       core reset that clears ``IRQ_ENABLE[1]``. The bench and mutant
+       checks of both ECO levels read the same bench, so they fail, and
+       no run would kill a mutant of the new interrupt term.
+     - serious
+     - A bench patch in ``eco/`` holds the revision 1 expectations and
+       the ``test=start_error`` run of row 42. That run covers each start
+       outcome with the enable at 0 and at 1, the enable set while
+       ``STATUS[8]`` is set, clearing one ``STATUS`` bit and then both, a
+       write of 1 to ``IRQ_STATUS[1]``, and a core reset with the
+       interrupt high followed by an access in the first cycle after it.
+     - Every ``make eco_bench`` and ``make eco_bench_4state`` run.
+       Sign-off bench, coverage and mutants at both ECO levels.
+   * - 44
+     - The error term must be 0 in core reset in the gates as in the RTL,
+       because the flop of ``irq_level_q`` has no reset pin and the OA22
+       ORs the term in after the slice-done AND gate.
+     - none (holds)
+     - ``net3541`` is the output of ``u_core_rst_sync.sync_q`` (QN, which
+       is ``core_rst``) through two inverters and two buffers, so it is the
+       active-high core reset. The slice-done term ``_25092_`` is an AND3
+       of ``irq_status_q``, ``irq_enable_q`` and the inverse of the same
+       net. The error term is ``NOR2(NAND2(start_error, error_enable_q),
+       net3541)``, and the OA22 with each input pair on one net is an OR,
+       so ``irq_level_q`` loads 0 in reset for both terms.
+     - ``make eco_equiv``. Sign-off ``equiv`` and ``rtl`` at both ECO
+       levels. ``make eco_reset_xsim_netlist``.
+   * - 45
+     - A polarity or decode error in the gate-level edit, such as the
+       QN-only SDFH flop giving the enable inverted, the AO22's hold term,
+       or a partial address decode.
+     - none (holds)
+     - Every connection was traced in the base netlist. ``_12788_`` and
+       ``_12790_`` are full six-bit decodes of 0x07 and 0x06, and
+       ``_24758_`` is that of 0x07 with ``perform_q``, ``command_write_q``
+       and no reset. ``_00113_``, ``_02786_`` and ``_02787_`` are QN
+       outputs. The AO22 gives the inverted next state from the inverted
+       data or the inverted QN, and the NOR2 with the reset restores it.
+       ``read_data_q[1]`` takes its load enable from a synthesis clock
+       gate, so ``_12802_`` is the raw read word and the OR keeps the
+       hold. ``_46545_`` A1 on the tie-high cell makes bit 0 read 1.
+     - ``make eco_equiv``. Sign-off ``equiv`` and ``rtl`` at both ECO
+       levels.
+   * - 46
+     - The interrupt level could gain a crossing or a glitch.
+     - none (holds)
+     - ``start_error`` comes from two core registers and the new term is
+       ORed in ahead of ``irq_level_q``, which keeps its two-flop
+       synchronizer into ``cfg_clk``. A level can change only at a core
+       edge, and no new path crosses a domain.
+     - Sign-off ``crossings`` at both ECO levels.
+   * - 47
+     - A release 1.2 driver that wrote 1 to the bits of ``IRQ_ENABLE``
+       above bit 0. The release 1.2 interface did not ask for reserved
+       bits to be written as 0, and the release 1.2 bench itself writes
+       all ones to ``IRQ_ENABLE`` (``test=params``). On metal revision 1
+       such a driver enables the start-error interrupt. At the first
+       ignored or rejected start, including the repeat that the interface
+       asks for after a register port reset, its handler clears only
+       ``IRQ_STATUS[0]`` and is entered again without end. The integration
+       notes describe the fault but do not prevent it.
+     - serious
+     - None in the logic. Gating the enable with bit 10 of the write would
+       give ``IRQ_ENABLE`` a rule that the register table of metal revision
+       1 does not have, and a driver that writes 0x3 would then depend on
+       bit 10 too. The break is accepted and stated: the interface says
+       that reserved bits are written as 0, and the integration notes give
+       the compatibility rule between metal revisions 0 and 1 and the
+       driver's fix (write 0 to bits 31:1 on metal revision 0 parts, or
+       read ``REVISION`` first).
+     - ``test=params`` with all ones written, expecting ``IRQ_ENABLE``
+       to read 1 and no interrupt at a later ignored start.
+       ``make eco_equiv``.
+   * - 48
+     - The chain check, the shift simulation and the spare check must take
+       the used spares from the connection list and still fail on a bad
+       list. Their failing cases (``unlisted_gate``, ``unlisted_spare``
+       and ``unlisted_revision`` for the spare check, ``used_left_out``
+       and ``unlisted_flop`` for the other two) exist, but the revision's
+       own checks run only ``spares_test``, so ``make signoff LAYOUT=eco1``
+       never shows the chain check or the shift simulation failing on a
+       spare that the list does not name.
+     - minor
+     - ``scan_check_test`` and ``scan_sim_test`` are now among the
+       revision's own checks (``ECO_CHECKS``), run with the connection
+       list. The base rules stay for the
+       81 other spare flops and every unused spare gate.
+     - ``make eco_scan_check_routed``, ``make eco_scan_sim_routed``,
+       ``make eco_spares_test`` and the two tests above.
+   * - 49
+     - The specification says that no new net is long except the three
+       between the clusters and the tap of ``command_wdata_q[1]``. The
+       address decodes ``_12788_`` and ``_12790_`` grow from about 1.4 um
+       to 38 um, because the AO22 of the read bit sits in c064. Both lie
+       on base paths (``write_irq_enable`` and the read multiplexer).
+     - minor
+     - The specification lists the two nets under the timing of the new
+       paths. Their setup is judged at SS at both grades.
+     - Setup at SS in every mode on both ECO levels.
+   * - 50
+     - The specification says a revision bit moves in M1, V1 and M2 only.
+       Revision 1 routes bit 0's tie-high net on M2 and M3.
+     - minor
+     - The specification now says that the move is made in metal alone
+       and routed with the other touched nets, on M2 and M3 for bit 0. Every layer is metal, so
+       the base layers are unchanged.
+     - Sign-off ``frozen`` (``base_layers``) at both ECO levels.
+   * - 51
+     - The ``[frozen]`` keep list leaves out ``clock_tree``. A wrong clock
+       pin in the connection list that moves a base flop to another leaf
+       of the same clock changes no cell, no base layer and no register
+       equation, so no check sees it.
+     - minor
+     - ``clock_tree`` is kept, with ``spare_c063_flop`` under ``except``
+       as the one sink that the change adds, and its reason.
+     - Sign-off ``frozen`` at both ECO levels.
+   * - 52
+     - A tester that loads revision 1 parts with the release 1.2 chain
+       definition expects every bit of chain 0 wrongly, because the spare
+       flop at position 281 adds one cycle and one inversion.
+     - serious
+     - The hand-off views of release 1.3, chain definition and its text
+       included, are built from the revision's layout and chains
+       (``make views LAYOUT=eco1``), and the specification says so.
+     - ``make views LAYOUT=eco1``. ``make eco_scan_sim_routed``.

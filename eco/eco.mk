@@ -114,11 +114,15 @@ ECO_DESIGN_RTL = $(shell cd $(ECO_ROOT) && $(PYTHON) -c 'import json; print(" ".
 ECO_CHECK_VARS = FINAL_DEF=build/eco/final.def TARGETS_DIR=$(ECO_DIR)/targets \
   SPARE_USED=eco/connections.tsv \
   SCAN_DIR=$(ECO_DIR)/scan SCAN_ROUTED_DB=$(ECO1_DB) SCAN_ROUTED_DEF=$(ECO_DIR)/final.def SCAN_ROUTED_CHAINS=$(ECO_CHAINS) \
-  XSIM_DIR=$(ECO_DIR)/reset_xsim XSIM_NETLIST=$(ECO_DIR)/final.v XSIM_RTL="$(ECO_DESIGN_RTL)"
+  XSIM_DIR=$(ECO_DIR)/reset_xsim XSIM_NETLIST=$(ECO_DIR)/final.v XSIM_RTL="$(ECO_DESIGN_RTL)" \
+  HOLD_SIGNOFF=build/signoff/$(SIGNOFF_NAME_eco1_$(GRADE))-dense
 ECO_CHECKS = targets targets_test spares spares_test hold_margin scan_check_routed scan_check_test scan_sim_routed scan_sim_test \
   reset_xsim reset_xsim_netlist
+# The layout's registers come from the base's synthesis run, so its stages are
+# the hints, while the reference is the patched RTL.
 ECO_EQUIV_VARS = EQUIV_DB=$(ECO1_DB) EQUIV_DIR=$(shell realpath -m $(ECO_DIR))/equiv \
-  FLOW_RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) STAMP_DIR=$(ECO_DIR)/stamps
+  FLOW_RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) STAMP_DIR=$(ECO_DIR)/stamps \
+  EQUIV_HINTS=$(SYNTH_DIR)/stages
 
 .PHONY: eco_signoff_inputs eco_equiv $(addprefix eco_,$(ECO_CHECKS))
 
