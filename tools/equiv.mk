@@ -14,6 +14,8 @@ EQUIV_DIR = $(shell realpath -m $(PROJECT_ROOT)/build)/equiv
 EQUIV_RUN_DIR = $(EQUIV_DIR)/run
 EQUIV_FAULT_DIR = $(EQUIV_DIR)/fault
 EQUIV_DB = $(FLOW_RESULTS)/3_3_place_gp.odb
+# Stages of the synthesis run that made the candidate's registers, as hints
+EQUIV_HINTS = $(SYNTH_DIR)/stages
 EQUIV_CLOCKS = clk cfg_clk test_clk
 EQUIV_SCAN_OUTPUTS = scan_out
 EQUIV_LIBS = $(SYNTH_LIB_FILES) $(PROJECT_ROOT)/tools/equiv_clock_gate.lib
@@ -82,7 +84,7 @@ equiv_inputs: $(EQUIV_DB) $(SYNTH_NETLIST)
 	@cd $(EQUIV_RUN_DIR) && $(EQUIV_BOX_RUN) plain/reference.v inputs/reference.v
 	@cp $(EQUIV_RUN_DIR)/plain/reference.v.boxes $(EQUIV_RUN_DIR)/inputs/
 	@cd $(EQUIV_RUN_DIR) && $(EQUIV_BOX_RUN) plain/$(FLOW_DESIGN)_func.v inputs/$(FLOW_DESIGN)_func.v
-	@cd $(EQUIV_RUN_DIR) && $(EQUIV_BOX_RUN) $(SYNTH_DIR)/stages inputs/stages
+	@cd $(EQUIV_RUN_DIR) && $(EQUIV_BOX_RUN) $(EQUIV_HINTS) inputs/stages
 
 # Functional mode, scan outputs left out, against the RTL
 equiv: equiv_inputs
