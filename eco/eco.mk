@@ -98,6 +98,9 @@ $(ECO_DIR)/final.gds: $(ECO1_RESULTS)/6_final.gds
 	cp $(ECO1_RESULTS)/6_final.gds $(ECO_DIR)/final.gds
 	cp $(ECO1_RESULTS)/6_final.v $(ECO_DIR)/final.v
 	$(PYTHON) $(ECO_ROOT)/scripts/gds_fixed_dates.py $(ECO_DIR)/final.gds
+	$(KLAYOUT_PYTHON) $(ECO_ROOT)/eco/eco_picture.py $(ECO_DIR)/final.def --lef $(SYNTH_LEF_FILES) \
+	  --connections $(ECO_ROOT)/eco/connections.tsv --touched $(ECO_LAYOUT_DIR)/touched.txt \
+	  --out $(ECO_DIR)/change.png --width 400
 
 eco_layout: $(ECO_DIR)/final.gds
 
@@ -122,7 +125,7 @@ ECO_CHECKS = targets targets_test spares spares_test hold_margin scan_check_rout
 # the hints, while the reference is the patched RTL.
 ECO_EQUIV_VARS = EQUIV_DB=$(ECO1_DB) EQUIV_DIR=$(shell realpath -m $(ECO_DIR))/equiv \
   FLOW_RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) STAMP_DIR=$(ECO_DIR)/stamps \
-  EQUIV_HINTS=$(SYNTH_DIR)/stages
+  EQUIV_HINTS=$(SYNTH_DIR)/stages EQUIV_BYPASS_BUFFERS=1
 
 .PHONY: eco_signoff_inputs eco_equiv $(addprefix eco_,$(ECO_CHECKS))
 
