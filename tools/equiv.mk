@@ -16,6 +16,10 @@ EQUIV_FAULT_DIR = $(EQUIV_DIR)/fault
 EQUIV_DB = $(FLOW_RESULTS)/3_3_place_gp.odb
 # Stages of the synthesis run that made the candidate's registers, as hints
 EQUIV_HINTS = $(SYNTH_DIR)/stages
+# A routed netlist is compared with its buffers bypassed (1)
+EQUIV_BYPASS_BUFFERS ?= 0
+# Registers of the layout to give their RTL names, as OLD=NEW pairs
+EQUIV_RENAME ?=
 EQUIV_CLOCKS = clk cfg_clk test_clk
 EQUIV_SCAN_OUTPUTS = scan_out
 EQUIV_LIBS = $(SYNTH_LIB_FILES) $(PROJECT_ROOT)/tools/equiv_clock_gate.lib
@@ -66,13 +70,13 @@ equiv_inputs: $(EQUIV_DB) $(SYNTH_NETLIST)
 	@rm -rf $(EQUIV_RUN_DIR)/plain $(EQUIV_RUN_DIR)/inputs
 	@mkdir -p $(EQUIV_RUN_DIR)/plain $(EQUIV_RUN_DIR)/inputs
 	@echo "Writing the netlist of $(notdir $(EQUIV_DB))"
-	@cd $(EQUIV_RUN_DIR) && EQUIV_DB=$(EQUIV_DB) \
+	@cd $(EQUIV_RUN_DIR) && EQUIV_DB=$(EQUIV_DB) EQUIV_BYPASS_BUFFERS=$(EQUIV_BYPASS_BUFFERS) EQUIV_RENAME='$(EQUIV_RENAME)' \
 	  EQUIV_NETLIST=plain/$(FLOW_DESIGN).v \
 	  EQUIV_FUNC_NETLIST=plain/$(FLOW_DESIGN)_func.v \
 	  EQUIV_SCAN_OUTPUTS='$(EQUIV_SCAN_OUTPUTS)*' \
 	  $(PNR_RUN) $(PROJECT_ROOT)/tools/equiv_netlist.tcl > netlist.log 2>&1 \
 	  || { tail -20 $(EQUIV_RUN_DIR)/netlist.log; echo "FAIL: equiv, no netlist"; exit 1; }
-	@grep -E '^(Leaving|Removed)' $(EQUIV_RUN_DIR)/netlist.log
+	@grep -E '^(Leaving|Removed|Bypassed|Renamed)' $(EQUIV_RUN_DIR)/netlist.log
 	@echo "Writing the reference from the RTL"
 	@cd $(EQUIV_RUN_DIR) && $(SYNTH_EXE) ref --top $(FLOW_DESIGN) $(addprefix --lib ,$(SYNTH_LIB_FILES)) \
 	  --remove-port $(EQUIV_SCAN_OUTPUTS) --threads $(EQUIV_THREADS) --findings plain/reference.findings \

@@ -24,6 +24,50 @@ puts "Leaving out cells without signal pins: $physical"
 
 write_verilog -remove_cells $physical $::env(EQUIV_NETLIST)
 
+# Bypass the buffers of a routed netlist, if asked
+# After the clock tree, buffers stand between each clock gate and its
+# registers, and eqcheck then pairs neither. A buffer is the identity, so its
+# loads move to its input net, except where its output is a port.
+if {[info exists ::env(EQUIV_BYPASS_BUFFERS)] && $::env(EQUIV_BYPASS_BUFFERS)} {
+  set bypassed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUFx|HB)[0-9]} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] > 0} {
+      continue
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr bypassed
+  }
+  puts "Bypassed $bypassed buffers"
+}
+
+# Give registers their RTL names, if asked
+# A spare flop that a metal change put to use keeps its spare name in the
+# layout. Its RTL name lets eqcheck pair it, and the proof still compares its
+# function.
+if {[info exists ::env(EQUIV_RENAME)]} {
+  foreach pair $::env(EQUIV_RENAME) {
+    lassign [split $pair "="] old new
+    set inst [$block findInst $old]
+    if {$inst eq "NULL"} {
+      utl::error EQV 2 "No instance $old to rename."
+    }
+    $inst rename $new
+    puts "Renamed $old to $new"
+  }
+}
+
 # Copy without the scan outputs
 set removed 0
 foreach bterm [$block getBTerms] {
