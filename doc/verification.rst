@@ -218,3 +218,61 @@ The scan-shift simulation runs with zero delay and models flops from the
 slow-corner Liberty functions, because the kit's Verilog flop models race
 in Verilator behind an extra gating level. Hold in shift is left to
 timing analysis.
+
+Metal revision 1
+----------------
+
+The RTL, bench, model and cases of release 1.2 stay as they are, and metal
+revision 1 is verified on a patched copy (``make eco_sources`` applies
+``eco/rtl.patch``, ``eco/model.patch`` and ``eco/bench.patch`` under
+``build/eco/src``). The patched bench keeps every check of release 1.2, with
+``REVISION`` expected as 0x0000_0101 and ``IRQ_ENABLE`` reading back bits
+1:0, and adds two runs. ``make eco_bench`` runs all twelve in Verilator and
+``make eco_bench_4state`` in the four-state simulator.
+
+======================= =======================================================
+Run                     What it checks
+======================= =======================================================
+``start_error``         Each interrupt source alone and both together on
+                        ``IRQ_STATUS`` and ``cfg_irq``, ``cfg_irq`` rising and
+                        falling with each enable bit and each clear,
+                        ``IRQ_STATUS[1]`` following ``STATUS[8]`` and
+                        ``STATUS[9]`` set and cleared separately, writes to
+                        ``IRQ_STATUS[1]`` ignored, ``IRQ_ENABLE`` bits 31:2
+                        reading 0 (an all-ones write of a release 1.2 driver
+                        enables the start-error interrupt), and a start error
+                        swept over 57 cycles around a slice end, one step of
+                        which lands both in one core cycle.
+``start_error_reset``   A core reset with the interrupt raised (``cfg_irq``
+                        falls in reset and stays low, ``IRQ_ENABLE`` reads 0),
+                        a register port reset alone with ``cfg_irq`` high and
+                        low (unchanged), and a start repeated after a
+                        ``cfg_rst_n`` pulse that lost its acknowledge, with the
+                        block idle, with another slice running, after a short
+                        slice and without ``POINTS``: the repeat is ignored or
+                        rejected, the slices decode correctly, ``SLICES``
+                        counts one a slice and ``STATUS[1:0]`` shows what was
+                        armed.
+======================= =======================================================
+
+``REVISION`` is checked after each reset, during a slice and after it, in
+these runs and in every run that checked it before. The new checks fail on
+the release 1.2 RTL (six runs fail, first on ``IRQ_STATUS`` reading 0 after
+an ignored start and on ``REVISION``). Eleven hand-made mutants of the new
+RTL lines (the error term dropped, write data bits swapped, the enable left
+out of reset, each flag alone as the start error, the term gated by the
+other enable, the read bits swapped, the enable loaded from bit 2, and
+others) each fail at least one run in Verilator. Two of them are caught by
+one run only: the enable left out of reset (``start_error_reset``) and
+``IRQ_ENABLE[1]`` reading the wrong enable (``start_error``). These mutants
+were not run in the four-state simulator.
+
+The checks of the layout take the list of used spares from
+``eco/connections.tsv`` (``SPARE_USED``). The chain check and the shift
+simulation then expect ``spare_c063_flop`` after ``irq_enable_q`` in chain
+0, the spare check expects the listed pins on their logic nets and revision
+bit 0 on its tie-high cell, and every other spare keeps the rules of
+release 1.2. Each fails on a spare in use that the list does not name, on a
+list that leaves out a used spare, and on a chain definition without the
+used flop (``make eco_spares_test``, ``make eco_scan_check_test`` and
+``make eco_scan_sim_test``).

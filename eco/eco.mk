@@ -125,7 +125,8 @@ ECO_CHECKS = targets targets_test spares spares_test hold_margin scan_check_rout
 # the hints, while the reference is the patched RTL.
 ECO_EQUIV_VARS = EQUIV_DB=$(ECO1_DB) EQUIV_DIR=$(shell realpath -m $(ECO_DIR))/equiv \
   FLOW_RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) STAMP_DIR=$(ECO_DIR)/stamps \
-  EQUIV_HINTS=$(SYNTH_DIR)/stages EQUIV_BYPASS_BUFFERS=1
+  EQUIV_HINTS=$(SYNTH_DIR)/stages EQUIV_BYPASS_BUFFERS=1 \
+  EQUIV_RENAME='spare_c063_flop=u_reg_file.error_enable_q$$$$_SDFFE_PP0P_'
 
 .PHONY: eco_signoff_inputs eco_equiv $(addprefix eco_,$(ECO_CHECKS))
 
@@ -173,3 +174,29 @@ eco_check: $(ECO_DIR)/final.gds
 	cd $(ECO_DIR) && sha256sum -c $(ECO_SUMS)
 
 .PHONY: eco_sums eco_check
+
+# Runs of the change on the layout's netlist in four states, with the kit's
+# cell models and timing checks off
+ECO_NETLIST_RUNS = revision start_error start_error_reset
+ECO_NETLIST_SIM_DIR = $(ECO_DIR)/bench_4state_netlist
+ECO_CELL_MODELS = $(ECO_DIR)/reset_xsim/models/cells.f
+
+eco_cell_models: $(ECO_DIR)/final.gds
+	$(MAKE) --no-print-directory -C $(ECO_ROOT) $(ECO_CELL_MODELS) $(ECO_CHECK_VARS)
+
+eco_bench_4state_netlist: $(ECO_SRC)/applied eco_cell_models
+	@mkdir -p $(ECO_NETLIST_SIM_DIR)
+	@status=0; for run in $(ECO_NETLIST_RUNS); do \
+	  echo "== four-state run $$run on the metal revision 1 netlist"; \
+	  $(POPPY) sim $(ECO_DIR)/final.v -f $(ECO_CELL_MODELS) -nospecify \
+	    $(ECO_SRC)/rtl/attr_pkg.sv $(patsubst $(ECO_ROOT)/%,$(ECO_SRC)/%,$(wildcard $(ECO_ROOT)/tb/models/*.sv)) $(ECO_SRC)/tb/attr_decoder_tb.sv \
+	    --top attr_decoder_tb --seed $(BENCH_4STATE_SEED) --threads 3 +test=$$run +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(ECO_NETLIST_SIM_DIR)/$$run.log 2>&1; \
+	  code=$$?; \
+	  grep -E '^(ERROR|BENCH)' $(ECO_NETLIST_SIM_DIR)/$$run.log | head -5; \
+	  last=$$(grep -E '^BENCH' $(ECO_NETLIST_SIM_DIR)/$$run.log | tail -1); \
+	  if [ $$code -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then echo "four-state run $$run on the netlist failed"; status=1; fi; \
+	done; \
+	exit $$status
+
+.PHONY: eco_bench_4state_netlist eco_cell_models
