@@ -71,6 +71,7 @@ equiv_inputs: $(EQUIV_DB) $(SYNTH_NETLIST)
 	@mkdir -p $(EQUIV_RUN_DIR)/plain $(EQUIV_RUN_DIR)/inputs
 	@echo "Writing the netlist of $(notdir $(EQUIV_DB))"
 	@cd $(EQUIV_RUN_DIR) && EQUIV_DB=$(EQUIV_DB) EQUIV_BYPASS_BUFFERS=$(EQUIV_BYPASS_BUFFERS) EQUIV_RENAME='$(EQUIV_RENAME)' \
+	  EQUIV_LEFS="$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(SYNTH_LEF_FILES)" EQUIV_TOP=$(FLOW_DESIGN) \
 	  EQUIV_NETLIST=plain/$(FLOW_DESIGN).v \
 	  EQUIV_FUNC_NETLIST=plain/$(FLOW_DESIGN)_func.v \
 	  EQUIV_SCAN_OUTPUTS='$(EQUIV_SCAN_OUTPUTS)*' \

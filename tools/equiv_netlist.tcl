@@ -1,5 +1,14 @@
 # Netlists for the equivalence check
-read_db $::env(EQUIV_DB)
+# Read a database, or a synthesized netlist on the cells' abstracts
+if {[string match *.v $::env(EQUIV_DB)]} {
+  foreach lef $::env(EQUIV_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $::env(EQUIV_DB)
+  link_design $::env(EQUIV_TOP)
+} else {
+  read_db $::env(EQUIV_DB)
+}
 set block [ord::get_db_block]
 
 # Leave out cells without signal pins (well taps), which the libraries lack
