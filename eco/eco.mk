@@ -141,6 +141,21 @@ eco_signoff_inputs:
 eco_equiv: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory -C $(ECO_ROOT) equiv $(ECO_EQUIV_VARS)
 
+# Equivalence of the patched RTL's resynthesized netlist with that RTL, the
+# second step of a proof whose first is sign-off's equiv (layout against it)
+eco_equiv_synth: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory -C $(ECO_ROOT) equiv EQUIV_DB=$(ECO_SYNTH_NETLIST) \
+	  EQUIV_DIR=$(shell realpath -m $(ECO_DIR))/equiv_synth FLOW_RTL_FILES="$(ECO_RTL_FILES)" \
+	  SYNTH_DIR=$(ECO_SYNTH_DIR) STAMP_DIR=$(ECO_DIR)/stamps
+
+# The fault test plants one changed gate before the output register in the
+# resynthesized netlist, which eco_equiv_synth must then fail to prove
+eco_synth_fault: $(ECO_SYNTH_NETLIST)
+	$(EQUIV_FAULT_RUN) $(ECO_SYNTH_NETLIST) $(ECO_SYNTH_NETLIST).fault
+	mv $(ECO_SYNTH_NETLIST).fault $(ECO_SYNTH_NETLIST)
+
+.PHONY: eco_equiv_synth eco_synth_fault
+
 # Setup at SS and hold at FF through the change in every mode, on the wires that
 # the grade's sign-off run extracted
 ECO_PATHS_SIGNOFF ?= build/signoff/$(SIGNOFF_NAME)-dense

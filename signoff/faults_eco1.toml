@@ -57,15 +57,15 @@ command = "make eco_reset_xsim"
 says = "geom_ready x res_ready x"
 
 # equivalence run
-# The changed gate is planted in the metal revision 1 database, which the
-# equivalence run compares with the patched RTL.
+# The layout's netlist is proved equal to the resynthesized patched RTL by
+# sign-off's equiv check, and that netlist equal to the patched RTL by the
+# project's run, which must fail on one changed gate.
 [[fault]]
 name = "changed_gate"
-build = "make -f tests/faults/faults.mk changed_gate FAULT_PLACED_DB=build/flow/results/asap7/attr_decoder/eco1/6_final.odb"
-command = "make eco_equiv EQUIV_THREADS=4"
+build = "make eco_synth_fault"
+command = "make eco_equiv_synth EQUIV_THREADS=4"
 says = "FAIL: equiv, no proof"
 needs = [
-  "build/flow/results/asap7/attr_decoder/eco1/6_final.odb",
   "build/eco/synth/attr_decoder.v",
   "build/eco/synth/stages",
   "build/eco/stamps/synth.hash",
