@@ -762,8 +762,9 @@ base with about 10 ps of hold margin at FF, where no buffer may be
 added.
 
 Sign-off's ``[frozen]`` check compares the result with the final DEF of
-the base, keeping ``base_layers``, ``pins``, ``pin_order`` and
-``outline``, with goals of zero cells added, removed, moved and resized
+the base, keeping ``base_layers``, ``pins``, ``pin_order``, ``outline``
+and ``clock_tree`` (with ``spare_c063_flop`` as its one new sink), with
+goals of zero cells added, removed, moved and resized
 and of ``nets_rerouted`` equal to the 28 touched nets. Metal revision 1
 has its own two sign-off levels, ``attr_decoder_eco1`` (1.0 ns) and
 ``attr_decoder_eco1_8533`` (0.9375 ns), with the limits of the base
