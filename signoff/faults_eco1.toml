@@ -59,7 +59,8 @@ says = "geom_ready x res_ready x"
 # equivalence run
 # The layout's netlist is proved equal to the resynthesized patched RTL by
 # sign-off's equiv check, and that netlist equal to the patched RTL by the
-# project's run, which must fail on one changed gate.
+# project's run, which must fail on one changed gate. The copies leave out
+# built files over 1 MB unless named, and the proof needs every stage.
 [[fault]]
 name = "changed_gate"
 build = "make eco_synth_fault"
@@ -67,6 +68,31 @@ command = "make eco_equiv_synth EQUIV_THREADS=4"
 says = "FAIL: equiv, no proof"
 needs = [
   "build/eco/synth/attr_decoder.v",
-  "build/eco/synth/stages",
+  "build/eco/synth/stages/adders.v",
+  "build/eco/synth/stages/cells.v",
+  "build/eco/synth/stages/clean.v",
+  "build/eco/synth/stages/filled.v",
+  "build/eco/synth/stages/gathered.v",
+  "build/eco/synth/stages/hints.lec",
+  "build/eco/synth/stages/joined.v",
+  "build/eco/synth/stages/ladder.txt",
+  "build/eco/synth/stages/mapped.v",
+  "build/eco/synth/stages/merged.v",
+  "build/eco/synth/stages/picked.v",
+  "build/eco/synth/stages/read.v",
+  "build/eco/synth/stages/sized.v",
+  "build/eco/synth/stages/spread.v",
+  "build/eco/synth/stages/sums.v",
+  "build/eco/synth/stages/swept.v",
+  "build/eco/synth/stages/tidied.v",
+  "build/eco/synth/stages/w1.v",
+  "build/eco/synth/stages/w2.v",
+  "build/eco/synth/stages/w3.v",
+  "build/eco/synth/stages/w4.v",
+  "build/eco/synth/stages/w5.v",
+  "build/eco/synth/stages/w6.v",
+  "build/eco/synth/stages/w7.v",
+  "build/eco/synth/stages/wa.v",
+  "build/eco/synth/stages/words.v",
   "build/eco/stamps/synth.hash",
 ]
