@@ -158,7 +158,7 @@ eco_synth_fault: $(ECO_SYNTH_NETLIST)
 
 # Setup at SS and hold at FF through the change in every mode, on the wires that
 # the grade's sign-off run extracted
-ECO_PATHS_SIGNOFF ?= build/signoff/$(SIGNOFF_NAME)-dense
+ECO_PATHS_SIGNOFF ?= build/signoff/$(SIGNOFF_NAME_eco1_$(GRADE))-dense
 eco_paths:
 	@cd $(ECO_ROOT) && status=0; \
 	for corner in SS FF; do \

@@ -18,6 +18,10 @@ foreach file [list $def_file $parasitics $::env(PATHS_CONNECTIONS) constraints/$
   }
 }
 
+if {[file mtime $parasitics] < [file mtime $def_file]} {
+  fail "parasitics $parasitics are older than the layout"
+}
+
 # Read the layout and the corner's libraries
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
