@@ -324,8 +324,9 @@ Known limits
 Measured figures
 ----------------
 
-The figures below come from run 08, release 1.2, whose record is in
-``runs/run08_release_1_2.rst``. Both grades sign off the same layout, so the
+The figures below come from run 09, release 1.3 (metal revision 1 on the
+base layers of release 1.2), whose record is in
+``runs/run09_release_1_3.rst``. Both grades sign off the same layout, so the
 figures that do not depend on the clock period are the same in both. The
 insertion delays are the ones that ``make reports`` takes from the sign-off
 runs: each flop clock pin's arrival, midway between its early and late
@@ -335,7 +336,7 @@ the 5% derates. The macros' clock pins are left out.
 =========================================== ======================== ======================== ==================
 Figure                                      LPDDR5X-8000 (1.0 ns)    LPDDR5X-8533 (0.9375 ns) Source
 =========================================== ======================== ======================== ==================
-Setup slack, func, SS                       +77.4 ps                 +14.9 ps                 Sign-off
+Setup slack, func, SS                       +75.7 ps                 +13.2 ps                 Sign-off
 Setup slack, shift and capture, SS          +2.30 ns                 +2.30 ns                 Sign-off
 Hold slack, every mode, FF                  +9.9 ps                  +9.9 ps                  Sign-off,
                                                                                               ``make hold_margin``
@@ -352,7 +353,7 @@ Leakage added by the threshold mix, SS      0.196 mW                 0.196 mW   
 Scan chain length                           542 to 548 flops         the same                 Chain check
 Test clock cycles for a full load           2,192 (10.96 us at       the same                 Derived
                                             200 MHz)
-``REVISION``                                0x0000_0100              the same                 Bench
+``REVISION``                                0x0000_0101              the same                 Bench
 =========================================== ======================== ======================== ==================
 
 The drop left for the chip is the budget (2.4% of 0.63 V at the
@@ -361,14 +362,14 @@ power. The shift power is averaged over the 300 shift cycles of the
 random-data workload alone. Release 1.1 gave 9.9 and 10.3 mW, averaged
 over a bench run that also decoded slices.
 
-Clock insertion delay from the clock port to the flop clock pins, run 08,
-the same in both grades:
+Clock insertion delay from the clock port to the flop clock pins, run 09,
+the same in both grades, and within 0.1 ps of run 08:
 
 ============ =============== ============= =================== ============= ===================
 Clock        Mode            Mean at SS    Range at SS         Mean at FF    Range at FF
 ============ =============== ============= =================== ============= ===================
 ``clk``      func            391.1 ps      376.5 to 409.3 ps   208.6 ps      198.0 to 220.5 ps
-``cfg_clk``  func            254.7 ps      253.9 to 255.6 ps   148.7 ps      147.7 to 149.6 ps
+``cfg_clk``  func            254.7 ps      253.9 to 255.6 ps   148.6 ps      147.7 to 149.6 ps
 ``test_clk`` shift, capture  426.7 ps      412.1 to 445.0 ps   225.3 ps      214.7 to 237.2 ps
 ============ =============== ============= =================== ============= ===================
 

@@ -267,6 +267,20 @@ one run only: the enable left out of reset (``start_error_reset``) and
 ``IRQ_ENABLE[1]`` reading the wrong enable (``start_error``). These mutants
 were not run in the four-state simulator.
 
+On the patched RTL, sign-off's coverage check gave 924 of 924 lines and 519
+of 519 branches, and its mutant check caught 26 of 30 and 18 of 20, with the
+six survivors of release 1.2 and none on the new code (run 09, both eco
+levels). ``make eco_bench_4state_netlist`` runs ``revision``,
+``start_error`` and ``start_error_reset`` on the metal revision 1 netlist in
+the four-state simulator, with the kit's cell models, and all three pass.
+
+The layout's netlist of metal revision 1 is proved equal to the patched RTL
+in two steps: sign-off's ``equiv`` check proves it equal to the patched RTL's
+resynthesized netlist, and ``make eco_equiv_synth`` proves that netlist equal
+to the patched RTL with eqcheck. A direct proof (``make eco_equiv``) ended
+without a verdict within eqcheck's budget, while the same script proves
+release 1.2's final netlist in 29 s.
+
 The checks of the layout take the list of used spares from
 ``eco/connections.tsv`` (``SPARE_USED``). The chain check and the shift
 simulation then expect ``spare_c063_flop`` after ``irq_enable_q`` in chain

@@ -99,3 +99,13 @@ without the macros (11,236 um2).
      - 0
      - 7,290
      - ``run08_release_1_2.rst``
+   * - 09
+     - 66c1130, bc42c79
+     - Metal revision 1 on the base: pin edits and held-net routing, release sign-off of both eco levels
+     - +13.2 (8533), +75.7 (8000)
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 7,290
+     - ``run09_release_1_3.rst``

@@ -1,0 +1,201 @@
+Run 09: metal revision 1, the start-error interrupt, release 1.3
+=================================================================
+
+Release 1.2 told software of an ignored or rejected start only through
+``STATUS[9:8]``, so a driver that sleeps until the slice-done interrupt could
+wait for a slice that never started. This run makes the start-error interrupt
+of the specification's Metal revision 1 section in metal alone, on the base
+layers of release 1.2, with twelve of the spare cells that release placed,
+and moves the metal revision from 0 to 1. The base (RTL, bench, model,
+cases, layout scripts) is unchanged, and ``make layout`` still rebuilds it
+byte for byte (``make base_check``).
+
+What changed
+------------
+
+* ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/bench.patch``, applied by
+  ``make eco_sources`` to a copy under ``build/eco/src``. The RTL patch adds
+  ``error_enable_q``, the error term of ``irq_level_q`` and bit 1 of the
+  ``IRQ_STATUS`` and ``IRQ_ENABLE`` reads, and sets ``METAL_REVISION`` to 1.
+  The bench gains the runs ``start_error`` and ``start_error_reset`` (twelve
+  in all).
+* ``eco/connections.tsv``: the 45 pin connections of the netlist edit.
+* The layout stage (``make eco_layout``): ``eco/metal_edit.tcl`` moves the
+  pins on the base's routed database and removes the wires of the 28
+  touched nets, ``eco/route_touched.tcl`` routes them in a scratch session
+  from the patched DEF with every other net made special and held,
+  ``eco/splice_nets.py`` splices their wiring into the patched DEF, and the
+  flow's final report and GDS merge run on it as variant ``eco1``. The whole
+  stage takes about a minute, and a second build gave the same bytes
+  (``runs/eco1_layers.sha256``, ``make eco_check``).
+* Sign-off levels ``attr_decoder_eco1`` and ``attr_decoder_eco1_8533`` with
+  the frozen table, goals and the patched RTL and bench, and ``make signoff
+  LAYOUT=eco1``, whose own checks take the used-spare list.
+
+Spares used
+-----------
+
+Twelve spares of two clusters, chosen so that each function sits beside
+the registers it feeds (the specification's Choice of spares).
+
+======= ========================= ========= =============================================
+Cluster Cell                      Master    Function
+======= ========================= ========= =============================================
+c063    ``spare_c063_flop``       SDFHx1    ``error_enable_q`` (QN gives it inverted)
+c063    ``spare_c063_inv_0``      INVx2     ``write_irq_enable``, inverted
+c063    ``spare_c063_ao22``       AO22x1    next enable before reset, inverted
+c063    ``spare_c063_nor2_0``     NOR2x1    next state of ``error_enable_q``
+c063    ``spare_c063_nand2_0``    NAND2x1   ``start_error``
+c063    ``spare_c063_inv_1``      INVx2     ``error_enable_q``
+c063    ``spare_c063_nand2_1``    NAND2x1   error term, inverted
+c063    ``spare_c063_nor2_1``     NOR2x1    error term masked by the core reset
+c064    ``spare_c064_oa22``       OA22x2    next state of ``irq_level_q``
+c064    ``spare_c064_ao22``       AO22x1    bit 1 of the ``IRQ_STATUS`` and ``IRQ_ENABLE`` reads
+c064    ``spare_c064_nor2_0``     NOR2x1    ``read_word[1]``, inverted
+c064    ``spare_c064_inv_0``      INVx2     ``read_word[1]``
+======= ========================= ========= =============================================
+
+Revision bit 0 moved from its tie-low to its tie-high cell, and the spare
+flop joined chain 0 after ``irq_enable_q`` (543 to 544 flops; the chains
+run 542 to 548).
+
+Nets connected and rerouted
+---------------------------
+
+28 nets were routed again, every other net kept its base wiring byte for
+byte (a comparison of the two DEFs, net by net): 12 new nets
+(``eco_error_enable``, ``eco_error_enable_hold_n``, ``eco_error_enable_n``,
+``eco_error_enable_next``, ``eco_error_irq``, ``eco_error_irq_n``,
+``eco_irq_level_next``, ``eco_read_error``, ``eco_read_word_1``,
+``eco_read_word_1_n``, ``eco_start_error``, ``eco_write_irq_enable_n``) and
+16 base nets whose pins changed (the clock leaf
+``clknet_leaf_44_u_clock_ctrl_u_group_gate_0__u_gate_gclk``, the scan
+enable ``net1575``, the core reset copy ``net3541``, ``_00113_``,
+``_02786_``, ``_02787_``, ``_02789_``, ``_12788_``, ``_12790_``,
+``_12802_``, ``_24758_``, ``_25092_``, ``_43829_``, the revision tie-low net
+and the tie nets ``spare_c063_low`` and ``spare_c064_low``). Their wiring is
+678 um in all. The router reported no violation. Sign-off's ``frozen``::
+
+   PASS  frozen       6 of 6 items passed
+         base_layers 0 changes, pins 0, pin_order 0, outline 0, clock_tree 0
+         (frozen.except allows 1 change: spare_c063_flop)
+   cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 28
+
+New wire couples to neighbouring nets: 182 nets' extracted capacitance
+moved, most by under 1 fF, and the rerouted clock leaf went from 5.4 to
+9.7 fF, so its five flops are clocked about 2 ps later.
+
+Timing of the new paths
+-----------------------
+
+``make eco_paths`` reports the worst path through each cell of the change
+and each moved base pin, on the parasitics that each level's sign-off run
+extracted (5% derates and the clock uncertainty, as sign-off).
+
+=============================== ================================= =================================
+Check                           LPDDR5X-8533 (0.9375 ns)          LPDDR5X-8000 (1.0 ns)
+=============================== ================================= =================================
+Setup at SS, ``func``           +227.6 ps (into                   +290.1 ps (the same path)
+                                ``error_enable_q``)
+Setup at SS, shift and capture  +4,170.0 ps                       +4,170.0 ps
+Hold at FF, every mode          +31.4 ps (spare flop to the scan  +31.4 ps (the same path)
+                                input of ``irq_status_q``)
+=============================== ================================= =================================
+
+The other new paths have more: into ``irq_level_q`` +307.3 ps and into
+``read_data_q[1]`` +268.8 ps at SS in the 8533 grade, and at FF +59.0 ps
+into ``error_enable_q``, +75.1 ps into ``read_data_q[1]`` and +83.1 ps into
+``irq_level_q``. No hold or slew fix was needed, so no spare buffer was used.
+
+Sign-off
+--------
+
+The metal revision 1 levels ran ``make signoff LAYOUT=eco1 GRADE=...
+SIGNOFF_ARGS=--release`` in the working build, the 8533 grade at commit
+``66c1130`` and the 8000 grade at commit ``bc42c79`` (the planted equivalence
+fault's copy given every synthesis stage, see below). Their figures were
+recorded first, by ``--record`` runs limited to the checks that give them
+(commits ``4e733eb`` and ``0742486``), since sign-off records in a run of its
+own::
+
+   SIGNOFF PASS attr_decoder_eco1_8533-dense: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS attr_decoder_eco1-dense: 32 passed; not applicable: antenna, levels
+
+The shift variant's power and IR passed in both grades (``SIGNOFF PARTIAL``,
+2 of 2 checks). The 8533 run's ``rtl`` check proved 101 of 101 outputs and
+8,082 of 8,710 registers' next states equal to the patched RTL, and rested
+the other 628 on random runs. Its ``equiv`` check proved every output and
+all 8,712 registers' next states equal to the resynthesized netlist.
+``gatesim`` ran the twelve bench runs on the synthesized and the final
+netlist from three random starts and from all ones. Coverage was 924 of 924
+lines and 519 of 519 branches, and mutants 26 of 30 and 18 of 20, the same
+six survivors as in release 1.2 (the draw put none on the new code).
+
+Against run 08
+--------------
+
+================================ ============================= =============================
+Figure                           Run 08 (release 1.2)          Run 09 (metal revision 1)
+================================ ============================= =============================
+Setup at SS, 8533 / 8000         +14.9 / +77.4 ps              +13.2 / +75.7 ps
+Hold at FF, every mode           +9.9 ps                       +9.9 ps
+Sign-off clock and port skew     32.9 / 13.8 ps                32.9 / 13.8 ps
+Core skew, groups 0 to 3 (SS)    34.5; 31.9, 23.9, 27.7, 25.2  34.5; 31.9, 23.9, 27.7, 25.2
+Chains                           16, 542 to 548 flops          16, 542 to 548 flops (chain 0
+                                                               543 to 544)
+Dense power, 8533 / 8000         41.5 / 38.9 mW                41.5 / 38.9 mW
+Static drop, dense, 8533 / 8000  1.01% / 0.95%                 1.01% (6.35 mV) / 0.95% (5.96 mV)
+Shift power, static drop         3.66 mW, 0.10%                3.66 mW, 0.10% (0.65 mV)
+Utilization (final)              54.514%                       54.514%
+Hold buffers, SLVT share         1.68%, 7.39%                  1.68%, 7.39%
+Wire length                      368,690 um                    369,004 um
+================================ ============================= =============================
+
+The worst setup path at SS moved in both grades to
+``u_search.u_fetch.issue_index_q[2]`` into ``pos_addr_q[2][7]``, which no
+edit touches. Its nets lost about 1.7 ps to coupling with the new wires of
+the change.
+
+What failed on the way
+----------------------
+
+* ``make eco_equiv``, eqcheck on the layout's netlist against the patched
+  RTL, ended inconclusive four times (exit 2 after 740 to 800 s: "no
+  relation between the registers was found"), with the hints of either
+  synthesis run, with the routed netlist's 4,446 buffers bypassed, and with
+  the spare flop given its RTL name. The same script proved release 1.2's
+  final netlist equal to its RTL in 29 s, so the cause lies in the pairing
+  of the patched RTL with a netlist from the base's synthesis, and was not
+  found. The own equivalence of the eco levels is therefore two proofs:
+  sign-off's ``equiv`` (layout against the resynthesized patched RTL) and
+  ``make eco_equiv_synth`` (that netlist against the patched RTL, 28 s).
+  The direct proof stays open.
+* The first release run of the 8533 grade was stopped during its planted
+  faults, because the equivalence fault then ran ``make eco_equiv``, which
+  cannot pass on a clean copy. The fault now plants a changed gate into the
+  resynthesized netlist and runs ``make eco_equiv_synth``. In the second
+  run its clean proof took 761 s of 900, because the copy lacked 14 of the
+  24 synthesis stages (sign-off leaves built files over 1 MB out of a copy),
+  so the 8000 grade's configuration names every stage file.
+* ``sign-off --release --record`` is refused, so each level's figures were
+  recorded by a run of their own before its release run.
+* The new-path report first read the base level's parasitics for the eco
+  layout, which gave wrong slacks with no error. It now reads the eco
+  level's, and fails on parasitics older than the layout.
+
+What was not run
+----------------
+
+* The base levels ``attr_decoder`` and ``attr_decoder_8533`` were not run
+  again in this release. Their configurations changed only in where the
+  layout's files are named (``signoff/base_layout.toml``), and ``make
+  base_check`` showed the base's final DEF, netlist and GDS equal to
+  release 1.2's checksums in the working build.
+* The release runs used the working build, not a clean checkout with an
+  empty build folder, and the layout of the base was not rebuilt in it.
+* ``make views LAYOUT=eco1``, ``make views_readback LAYOUT=eco1`` (all four
+  cases pass, 0 failing ports) and ``make reports LAYOUT=eco1`` for both
+  grades ran in the working build, not in a clean checkout. The own
+  checks of the 8000 grade ran a second time inside its `make signoff`, and
+  both passes passed.
+* The eleven hand-made mutants of the new RTL ran in Verilator only.
