@@ -196,6 +196,6 @@ What was not run
 * ``make views LAYOUT=eco1``, ``make views_readback LAYOUT=eco1`` (all four
   cases pass, 0 failing ports) and ``make reports LAYOUT=eco1`` for both
   grades ran in the working build, not in a clean checkout. The own
-  checks of the 8000 grade ran a second time inside its `make signoff`, and
+  checks of the 8000 grade ran a second time inside its ``make signoff``, and
   both passes passed.
 * The eleven hand-made mutants of the new RTL ran in Verilator only.
