@@ -89,9 +89,9 @@ own_checks: own_checks_$(LAYOUT)
 
 own_checks_base: targets targets_test spares spares_test hold_margin scan_check_routed scan_sim_routed bench-4state reset_xsim reset_xsim_netlist equiv
 
-# The layout's netlist is proved equal to the resynthesized patched RTL by
-# sign-off's equiv, and that netlist equal to the patched RTL by eco_equiv_synth.
-own_checks_eco1: $(addprefix eco_,$(ECO_CHECKS)) eco_bench_4state eco_bench_4state_netlist eco_equiv_synth
+# The layout's netlist is proved equal to the patched RTL directly by eco_equiv,
+# and in two steps by sign-off's equiv and eco_equiv_synth.
+own_checks_eco1: $(addprefix eco_,$(ECO_CHECKS)) eco_bench_4state eco_bench_4state_netlist eco_equiv eco_equiv_synth
 
 clean:
 	rm -rf $(BUILD)/*

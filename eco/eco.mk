@@ -121,14 +121,17 @@ ECO_CHECK_VARS = FINAL_DEF=build/eco/final.def TARGETS_DIR=$(ECO_DIR)/targets \
   HOLD_SIGNOFF=build/signoff/$(SIGNOFF_NAME_eco1_$(GRADE))-dense
 ECO_CHECKS = targets targets_test spares spares_test hold_margin scan_check_routed scan_check_test scan_sim_routed scan_sim_test \
   reset_xsim reset_xsim_netlist
-# The layout's registers come from the base's synthesis run, so its stages are
-# the hints, while the reference is the patched RTL.
+# The hints are the stages of the patched RTL's resynthesis. Stages begin at the
+# RTL that their run read, and the base run's differ from the patched RTL at
+# irq_level_q, which leaves the proof without a guide until its budget ends. The
+# resynthesis keeps the base run's register names and clock gates, so its last
+# stage still meets the layout's netlist.
 ECO_EQUIV_VARS = EQUIV_DB=$(ECO1_DB) EQUIV_DIR=$(shell realpath -m $(ECO_DIR))/equiv \
   FLOW_RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) STAMP_DIR=$(ECO_DIR)/stamps \
-  EQUIV_HINTS=$(SYNTH_DIR)/stages EQUIV_BYPASS_BUFFERS=1 \
+  EQUIV_HINTS=$(ECO_SYNTH_DIR)/stages EQUIV_BYPASS_BUFFERS=1 \
   EQUIV_RENAME='spare_c063_flop=u_reg_file.error_enable_q$$$$_SDFFE_PP0P_'
 
-.PHONY: eco_signoff_inputs eco_equiv $(addprefix eco_,$(ECO_CHECKS))
+.PHONY: eco_signoff_inputs eco_equiv eco_equiv_fault_test $(addprefix eco_,$(ECO_CHECKS))
 
 $(addprefix eco_,$(ECO_CHECKS)): eco_%: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory -C $(ECO_ROOT) $* $(ECO_CHECK_VARS)
@@ -140,6 +143,12 @@ eco_signoff_inputs:
 # Equivalence of the layout's netlist with the patched RTL
 eco_equiv: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory -C $(ECO_ROOT) equiv $(ECO_EQUIV_VARS)
+
+# The fault test plants one changed gate before the change's new register in a
+# copy of the layout's netlist, which eqcheck must then refute
+eco_equiv_fault_test: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory -C $(ECO_ROOT) equiv_fault_test $(ECO_EQUIV_VARS) \
+	  EQUIV_FAULT_PREFIX=u_reg_file.error_enable_q
 
 # Equivalence of the patched RTL's resynthesized netlist with that RTL, the
 # second step of a proof whose first is sign-off's equiv (layout against it)
