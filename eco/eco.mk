@@ -145,7 +145,7 @@ eco_equiv: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory -C $(ECO_ROOT) equiv $(ECO_EQUIV_VARS)
 
 # The fault test plants one changed gate before the change's new register in a
-# copy of the layout's netlist, which eqcheck must then refute
+# copy of the layout's netlist, which the proof must then refute
 eco_equiv_fault_test: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory -C $(ECO_ROOT) equiv_fault_test $(ECO_EQUIV_VARS) \
 	  EQUIV_FAULT_PREFIX=u_reg_file.error_enable_q
@@ -204,23 +204,15 @@ eco_check: $(ECO_DIR)/final.gds
 ECO_NETLIST_RUNS = revision start_error start_error_reset
 ECO_NETLIST_SIM_DIR = $(ECO_DIR)/bench_4state_netlist
 ECO_CELL_MODELS = $(ECO_DIR)/reset_xsim/models/cells.f
+ECO_NETLIST_SOURCES = $(ECO_SRC)/rtl/attr_pkg.sv $(patsubst $(ECO_ROOT)/%,$(ECO_SRC)/%,$(wildcard $(ECO_ROOT)/tb/models/*.sv)) \
+  $(ECO_SRC)/tb/attr_decoder_tb.sv
 
 eco_cell_models: $(ECO_DIR)/final.gds
 	$(MAKE) --no-print-directory -C $(ECO_ROOT) $(ECO_CELL_MODELS) $(ECO_CHECK_VARS)
 
 eco_bench_4state_netlist: $(ECO_SRC)/applied eco_cell_models
-	@mkdir -p $(ECO_NETLIST_SIM_DIR)
-	@status=0; for run in $(ECO_NETLIST_RUNS); do \
-	  echo "== four-state run $$run on the metal revision 1 netlist"; \
-	  $(POPPY) sim $(ECO_DIR)/final.v -f $(ECO_CELL_MODELS) -nospecify \
-	    $(ECO_SRC)/rtl/attr_pkg.sv $(patsubst $(ECO_ROOT)/%,$(ECO_SRC)/%,$(wildcard $(ECO_ROOT)/tb/models/*.sv)) $(ECO_SRC)/tb/attr_decoder_tb.sv \
-	    --top attr_decoder_tb --seed $(BENCH_4STATE_SEED) --threads 3 +test=$$run +period_ns=$(BENCH_PERIOD_NS) \
-	    > $(ECO_NETLIST_SIM_DIR)/$$run.log 2>&1; \
-	  code=$$?; \
-	  grep -E '^(ERROR|BENCH)' $(ECO_NETLIST_SIM_DIR)/$$run.log | head -5; \
-	  last=$$(grep -E '^BENCH' $(ECO_NETLIST_SIM_DIR)/$$run.log | tail -1); \
-	  if [ $$code -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then echo "four-state run $$run on the netlist failed"; status=1; fi; \
-	done; \
-	exit $$status
+	@$(MAKE) --no-print-directory -C $(ECO_ROOT) bench-4state-netlist NETLIST_4STATE_DIR=$(ECO_NETLIST_SIM_DIR) \
+	  NETLIST_4STATE_NETLIST=$(ECO_DIR)/final.v NETLIST_4STATE_CELLS=$(ECO_CELL_MODELS) \
+	  NETLIST_4STATE_SOURCES="$(ECO_NETLIST_SOURCES)" NETLIST_4STATE_RUNS="$(ECO_NETLIST_RUNS)"
 
 .PHONY: eco_bench_4state_netlist eco_cell_models
