@@ -275,11 +275,17 @@ levels). ``make eco_bench_4state_netlist`` runs ``revision``,
 the four-state simulator, with the kit's cell models, and all three pass.
 
 The layout's netlist of metal revision 1 is proved equal to the patched RTL
-in two steps: sign-off's ``equiv`` check proves it equal to the patched RTL's
-resynthesized netlist, and ``make eco_equiv_synth`` proves that netlist equal
-to the patched RTL with eqcheck. A direct proof (``make eco_equiv``) ended
-without a verdict within eqcheck's budget, while the same script proves
-release 1.2's final netlist in 29 s.
+by ``make eco_equiv``, with the stages of the patched RTL's resynthesis as
+the proof's hints and the spare flop given the name of ``error_enable_q``.
+It compares the 101 outputs and the pins of the 16 boxed memories and clock
+gates, with the constants and boxes of the base proof, and
+``make eco_equiv_fault_test`` shows that it refutes a netlist with one
+changed gate before ``error_enable_q``. The hints must come from the patched
+RTL's run, because a run's stages begin at the RTL that it read. With the
+base run's stages the proof had no guide at ``irq_level_q`` and ended
+without a verdict. The same equivalence also holds in two steps, by
+sign-off's ``equiv`` check (the layout against the resynthesized netlist)
+and ``make eco_equiv_synth`` (that netlist against the patched RTL).
 
 The checks of the layout take the list of used spares from
 ``eco/connections.tsv`` (``SPARE_USED``). The chain check and the shift
