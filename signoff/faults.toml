@@ -59,7 +59,9 @@ says = "geom_ready x res_ready x"
 # equivalence run
 # The copy lies at another path, and the flow's stamps hold absolute paths, so
 # make would redo synthesis and placement. The two -o options keep the built
-# netlist and the placed database as they are.
+# netlist and the placed database as they are. A project over 3 GB (once the
+# metal revision 1 layout is built beside the base) is copied without built
+# files over 1 MB unless named, and the proof needs every stage.
 [[fault]]
 name = "changed_gate"
 build = "make -f tests/faults/faults.mk changed_gate"
@@ -68,5 +70,30 @@ says = "FAIL: equiv, no proof"
 needs = [
   "build/flow/results/asap7/attr_decoder/base/3_3_place_gp.odb",
   "build/synth/attr_decoder.v",
-  "build/synth/stages",
+  "build/synth/stages/adders.v",
+  "build/synth/stages/cells.v",
+  "build/synth/stages/clean.v",
+  "build/synth/stages/filled.v",
+  "build/synth/stages/gathered.v",
+  "build/synth/stages/hints.lec",
+  "build/synth/stages/joined.v",
+  "build/synth/stages/ladder.txt",
+  "build/synth/stages/mapped.v",
+  "build/synth/stages/merged.v",
+  "build/synth/stages/picked.v",
+  "build/synth/stages/read.v",
+  "build/synth/stages/sized.v",
+  "build/synth/stages/spread.v",
+  "build/synth/stages/sums.v",
+  "build/synth/stages/swept.v",
+  "build/synth/stages/tidied.v",
+  "build/synth/stages/w1.v",
+  "build/synth/stages/w2.v",
+  "build/synth/stages/w3.v",
+  "build/synth/stages/w4.v",
+  "build/synth/stages/w5.v",
+  "build/synth/stages/w6.v",
+  "build/synth/stages/w7.v",
+  "build/synth/stages/wa.v",
+  "build/synth/stages/words.v",
 ]
