@@ -100,8 +100,8 @@ without the macros (11,236 um2).
      - 7,290
      - ``run08_release_1_2.rst``
    * - 09
-     - 66c1130, bc42c79
-     - Metal revision 1 on the base: pin edits and held-net routing, release sign-off of both eco levels
+     - ca7c88d, d1b374a
+     - Metal revision 1 on the base: pin edits and held-net routing, release sign-off of all four levels from a clean checkout
      - +13.2 (8533), +75.7 (8000)
      - 0
      - +9.9 (FF)

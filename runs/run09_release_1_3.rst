@@ -110,26 +110,61 @@ into ``error_enable_q``, +75.1 ps into ``read_data_q[1]`` and +83.1 ps into
 Sign-off
 --------
 
-The metal revision 1 levels ran ``make signoff LAYOUT=eco1 GRADE=...
-SIGNOFF_ARGS=--release`` in the working build, the 8533 grade at commit
-``66c1130`` and the 8000 grade at commit ``bc42c79`` (the planted equivalence
-fault's copy given every synthesis stage, see below). Their figures were
-recorded first, by ``--record`` runs limited to the checks that give them
-(commits ``4e733eb`` and ``0742486``), since sign-off records in a run of its
-own::
+The release run cloned commit ``ca7c88d`` into an empty folder with an empty
+build folder and ran ``make signoff LAYOUT=... GRADE=...
+SIGNOFF_ARGS=--release`` for the four levels, one whole sign-off run at a
+time. Each level's run started once the previous level's dense run had its
+verdict, so the shift variant's run and the own checks of one level
+overlapped the next level's run. The base rebuilt to the bytes of
+``runs/base_layers.sha256`` and the metal revision 1 layout to those of
+``runs/eco1_layers.sha256`` (``make base_check`` and ``make eco_check`` in
+the clone)::
 
    SIGNOFF PASS attr_decoder_eco1_8533-dense: 32 passed; not applicable: antenna, levels
    SIGNOFF PASS attr_decoder_eco1-dense: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS attr_decoder-dense: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS attr_decoder_8533-dense: 31 passed; not applicable: frozen, antenna, levels
 
-The shift variant's power and IR passed in both grades (``SIGNOFF PARTIAL``,
-2 of 2 checks). The 8533 run's ``rtl`` check proved 101 of 101 outputs and
-8,082 of 8,710 registers' next states equal to the patched RTL, and rested
-the other 628 on random runs. Its ``equiv`` check proved every output and
-all 8,712 registers' next states equal to the resynthesized netlist.
-``gatesim`` ran the twelve bench runs on the synthesized and the final
-netlist from three random starts and from all ones. Coverage was 924 of 924
-lines and 519 of 519 branches, and mutants 26 of 30 and 18 of 20, the same
-six survivors as in release 1.2 (the draw put none on the new code).
+The first run of ``attr_decoder_8533`` failed its planted faults (see What
+failed on the way). The fault list was mended in commit ``d1b374a``, and the
+clone was brought to it while ``attr_decoder_eco1`` was running, before
+that level's planted faults and own checks. Its fault list is the same in
+both commits, and its own checks at ``d1b374a`` also ran ``make
+eco_equiv``. Both base levels then ran whole at ``d1b374a``. The shift
+variant's power and IR passed at every level (``SIGNOFF PARTIAL``, 2 of 2
+checks), and every own check of ``make signoff`` passed at every level.
+
+The base levels gave the figures of run 08: setup at SS +77.4 ps
+(``attr_decoder``) and +14.9 ps (``attr_decoder_8533``), hold at FF +9.9 ps
+in every mode, static drop 0.95% and 1.01%, and 40,092 synthesized cells.
+
+In the metal revision 1 runs, ``rtl`` proved 101 of 101 outputs and 8,082
+of 8,710 registers' next states equal to the patched RTL, and rested the
+other 628 on random runs. ``equiv`` proved every output and all 8,712
+registers' next states equal to the resynthesized netlist. ``gatesim`` ran
+the twelve bench runs on the synthesized and the final netlist from three
+random starts and from all ones. Coverage was 924 of 924 lines and 519 of
+519 branches, and mutants 26 of 30 and 18 of 20, the same six survivors as
+in release 1.2 (the draw put none on the new code). The ``record`` check
+passed at all four levels against ``runs/signoff.csv``, and the figures in
+the tables of this record are the same, to the digits shown, as those of
+the working-build runs.
+
+In the same clone, ``make views LAYOUT=eco1`` wrote every view,
+``make views_readback LAYOUT=eco1`` passed in all four cases (0 failing
+ports, the 13 differences of known cause within their bounds), and ``make
+reports LAYOUT=eco1`` wrote the reports of both grades. ``make eco_equiv``
+proved the layout's netlist equal to the patched RTL in 29 s (within
+the own checks of ``attr_decoder_eco1``), and
+``make eco_equiv_fault_test`` refuted the changed gate.
+
+CI (``.ci/run`` with an empty home folder) passed on a clean clone of
+``d1b374a`` in about 39 minutes beside the release run.
+
+Before the release run, the eco levels were signed off under ``--release``
+in the working build (the 8533 grade at ``66c1130``, the 8000 grade at
+``bc42c79``), after ``--record`` runs limited to the checks that give their
+figures, since sign-off refuses ``--release`` with ``--record``.
 
 Against run 08
 --------------
@@ -159,17 +194,19 @@ the change.
 What failed on the way
 ----------------------
 
-* ``make eco_equiv``, eqcheck on the layout's netlist against the patched
-  RTL, ended inconclusive four times (exit 2 after 740 to 800 s: "no
-  relation between the registers was found"), with the hints of either
-  synthesis run, with the routed netlist's 4,446 buffers bypassed, and with
-  the spare flop given its RTL name. The same script proved release 1.2's
-  final netlist equal to its RTL in 29 s, so the cause lies in the pairing
-  of the patched RTL with a netlist from the base's synthesis, and was not
-  found. The own equivalence of the eco levels is therefore two proofs:
-  sign-off's ``equiv`` (layout against the resynthesized patched RTL) and
-  ``make eco_equiv_synth`` (that netlist against the patched RTL, 28 s).
-  The direct proof stays open.
+* ``make eco_equiv``, the proof of the layout's netlist against the patched
+  RTL, ended without a verdict four times (exit 2 after 740 to 800 s: "no
+  relation between the registers was found"). The cause was found after
+  the first release runs: the proof takes a synthesis run's stages as
+  hints, a chain of steps from the RTL that the run read to its netlist,
+  and the base run's chain begins at the unpatched RTL. Its first and last
+  steps failed at ``irq_level_q`` and ``error_enable_q``, so the chain was
+  dropped. With the patched resynthesis's stages as hints and the spare
+  flop renamed, every step holds and the proof passes in 29 s
+  (commit ``568507a``), and ``make eco_equiv_fault_test`` shows it refutes a
+  NOR2 of the change swapped for a NAND2 (a difference at ``cfg_irq``
+  after 144 s). The two-step proof (sign-off's ``equiv``, then ``make
+  eco_equiv_synth``) stays beside it.
 * The first release run of the 8533 grade was stopped during its planted
   faults, because the equivalence fault then ran ``make eco_equiv``, which
   cannot pass on a clean copy. The fault now plants a changed gate into the
@@ -177,6 +214,23 @@ What failed on the way
   run its clean proof took 761 s of 900, because the copy lacked 14 of the
   24 synthesis stages (sign-off leaves built files over 1 MB out of a copy),
   so the 8000 grade's configuration names every stage file.
+* The first release run of ``attr_decoder_8533`` failed ``faults``::
+
+     ERROR faults       5 of 6 items passed, 899 s
+           error changed_gate: the command fails without the fault: make[1]: *** [tools/equiv.mk:98: equiv] Error 1
+           note: the project is over 3 GB, so its copies lack 190 built files of over 1 MB; a fault's needs = [paths] adds some
+     SIGNOFF FAIL attr_decoder_8533-dense (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+
+  With the metal revision 1 layout built beside the base, the project
+  passes 3 GB, and sign-off's copies then leave out built files over 1 MB
+  unless a fault names them. The base's equivalence fault named the stage
+  folder, which did not bring its large files, so the clean proof ran with
+  10 of its 24 stages and ran out of its 900 s. Release 1.2's run had no eco
+  build beside it. The fault now names every stage file (``d1b374a``). A
+  faults-only run of the level then passed 5 of 5 (the clean proof in 21
+  s; the fault planted only at a release was not run), and the level was
+  run again whole. Every other check of the failed run passed, with the
+  figures of the second.
 * ``sign-off --release --record`` is refused, so each level's figures were
   recorded by a run of their own before its release run.
 * The new-path report first read the base level's parasitics for the eco
@@ -186,16 +240,7 @@ What failed on the way
 What was not run
 ----------------
 
-* The base levels ``attr_decoder`` and ``attr_decoder_8533`` were not run
-  again in this release. Their configurations changed only in where the
-  layout's files are named (``signoff/base_layout.toml``), and ``make
-  base_check`` showed the base's final DEF, netlist and GDS equal to
-  release 1.2's checksums in the working build.
-* The release runs used the working build, not a clean checkout with an
-  empty build folder, and the layout of the base was not rebuilt in it.
-* ``make views LAYOUT=eco1``, ``make views_readback LAYOUT=eco1`` (all four
-  cases pass, 0 failing ports) and ``make reports LAYOUT=eco1`` for both
-  grades ran in the working build, not in a clean checkout. The own
-  checks of the 8000 grade ran a second time inside its ``make signoff``, and
-  both passes passed.
 * The eleven hand-made mutants of the new RTL ran in Verilator only.
+* ``make eco_equiv_fault_test`` plants one fault, before
+  ``error_enable_q``. The fault of the base's list, before the output
+  register, was not planted in the metal revision 1 netlist.

@@ -2,10 +2,12 @@
 
 **Release 1.3** is metal revision 1 on the base layers of release 1.2: a
 start-error interrupt made in metal alone with twelve of the spare cells,
-`REVISION` reading 0x0000_0101. Run 09 signed off both of its levels,
-`attr_decoder_eco1_8533` at commit `66c1130` and `attr_decoder_eco1` at
-commit `bc42c79`, under `--release`; the base levels were not run again in
-this release. What remains open is listed under Status.
+`REVISION` reading 0x0000_0101. Run 09's release run, from a clean checkout
+with an empty build folder, gave SIGNOFF PASS under `--release` at all four
+levels: `attr_decoder_eco1_8533` at commit `ca7c88d`, `attr_decoder_eco1`
+begun at `ca7c88d` and finished at `d1b374a`, and the base levels
+`attr_decoder` and `attr_decoder_8533` at `d1b374a`. What remains open is
+listed under Status.
 
 `attr_decoder` reconstructs the colors of MPEG G-PCC point cloud slices with
 the predicting transform, for an XR headset processor, between its geometry
@@ -38,13 +40,15 @@ in `eco/`, applied to a copy, and a layout stage (`make eco_layout`) that
 wires twelve spares of clusters c063 and c064 into the register file, moves
 revision bit 0 to its tie-high cell and routes the 28 touched nets with
 every other net held. That layout rebuilds byte for byte too (`make
-eco_check` against `runs/eco1_layers.sha256`). Each eco level's figures were
-recorded by a run of its own, then `make signoff LAYOUT=eco1 GRADE=...
-SIGNOFF_ARGS=--release` gave **SIGNOFF PASS** with nothing pending in the
-dense variant, the shift variant's power and IR passed, and the own checks
-ran with the used-spare list. The sign-off configurations are those of
-commit `66c1130` (8533) and `bc42c79` (8000). CI passed on a clean clone of
-commit `6c252c3`. Every figure below comes from run 09.
+eco_check` against `runs/eco1_layers.sha256`). In the release run, `make
+signoff LAYOUT=... GRADE=... SIGNOFF_ARGS=--release` gave **SIGNOFF PASS**
+with nothing pending at each of the four levels, the shift variant's power
+and IR passed, and every own check passed, those of the eco levels with
+the used-spare list. `make views reports LAYOUT=eco1` and `make
+views_readback LAYOUT=eco1` ran in the same clone. The sign-off
+configurations are those of commit `ca7c88d` (eco levels) and `d1b374a`
+(base levels, whose planted equivalence fault was mended there). CI passed
+on a clean clone of commit `d1b374a`. Every figure below comes from run 09.
 
 | Target | Requirement | LPDDR5X-8000 (1.0 ns) | LPDDR5X-8533 (0.9375 ns) | Source |
 |---|---|---|---|---|
@@ -65,7 +69,7 @@ commit `6c252c3`. Every figure below comes from run 09.
 | Hold buffers | under 8% of cell area | 1.68% (1,923 buffers, 122.5 um2) | the same layout | `make targets` |
 | Scan | 16 chains in 4 groups within 5%, one group an edge | 542 to 548 flops, the spare flop in chain 0; shift simulation passes from all 4 counter states | the same layout | `make eco_scan_check_routed`, `make eco_scan_sim_routed` |
 | Function | bench, coverage, mutants | 12 runs pass, also in four states; 924/924 lines, 519/519 branches; 26/30 and 18/20 mutants | the same | sign-off; `make eco_bench_4state` |
-| Equivalence | netlist equal to the RTL | sign-off `equiv` (against the resynthesized patched RTL) and `rtl` pass; `make eco_equiv_synth` proves the resynthesized netlist equal to the patched RTL | the same | sign-off, `make eco_equiv_synth` |
+| Equivalence | netlist equal to the RTL | `make eco_equiv` proves the layout's netlist equal to the patched RTL; sign-off `equiv` (against the resynthesized patched RTL) and `rtl` pass | the same | `make eco_equiv`, sign-off |
 
 Power and IR figures rest on the requirements' SRAM power estimates (scaled
 by the clock ratio in the 8533 grade) and on the macros' typical-only view,
@@ -80,14 +84,6 @@ metal revision 1 parts.
 
 Still open:
 
-* The base levels `attr_decoder` and `attr_decoder_8533` were not run again
-  in this release, and the release runs used the working build rather than
-  a clean checkout with an empty build folder. A clean rebuild of all four
-  levels is the next release run.
-* eqcheck gives no verdict on the metal revision 1 netlist against the
-  patched RTL directly (`make eco_equiv`, inconclusive after about 800 s),
-  though the same script proves release 1.2's final netlist in 29 s. The
-  proof stands in two steps, as the table says.
 * The views cannot match flat timing at every port. `make views_readback
   LAYOUT=eco1` passes in all four cases on the views of metal revision 1,
   with the differences of known cause listed in `flow/readback_known.txt`:
@@ -122,6 +118,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make views_readback` | After `make views`: the abstract and the functional Liberty of both speed grades at SS and FF in a one-instance wrapper, each port's setup and hold slack against flat timing of the routed block (2 ps allowed, or a listed cause within its bound in `flow/readback_known.txt`), in `build/views/readback`; `make views_readback_test` shows that the comparison fails on bad tables |
 | `make eco_layout` | Metal revision 1 on the base: the pin edits of `eco/connections.tsv`, the touched nets routed with every other net held, the final DEF, netlist and GDS in `build/eco`, and the picture of the change; `make eco_check` compares them with `runs/eco1_layers.sha256` |
 | `make eco_bench`, `make eco_bench_4state` | The patched bench (twelve runs) on the patched RTL in Verilator and in four states; `make eco_bench_4state_netlist` runs `revision`, `start_error` and `start_error_reset` on the metal revision 1 netlist in four states |
+| `make eco_equiv` | Proves the metal revision 1 layout's netlist equal to the patched RTL (about 30 s); `make eco_equiv_fault_test` shows that a changed gate before `error_enable_q` is refuted |
 | `make eco_paths GRADE=...` | Setup at SS and hold at FF through every cell of the change, in every mode, on the eco level's sign-off parasitics |
 | `make signoff LAYOUT=eco1 GRADE=...` | The base layout, the metal revision 1 layout from it, and the eco level's whole sign-off, shift IR and own checks (with the used-spare list); `make views LAYOUT=eco1` and `make reports LAYOUT=eco1 GRADE=...` write the views and reports of the layout that ships, in `build/eco` |
 | `make signoff GRADE=8000` or `GRADE=8533` | The layout, the grade's whole sign-off in the dense variant, the shift variant's power and IR, and the project's own checks for the grade (targets, hold margin, chains, shift simulation, four-state runs, equivalence); `SIGNOFF_ARGS=--release` for a release, or `SIGNOFF_ARGS=--record` in a run of its own to renew `runs/signoff.csv`. The default grade is 8000 |
