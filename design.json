@@ -46,7 +46,9 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=shift",
-      "+test=revision"
+      "+test=revision",
+      "+test=start_error",
+      "+test=start_error_reset"
     ]
   },
   "spec": "doc/plan.rst",

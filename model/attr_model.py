@@ -11,7 +11,7 @@ WEIGHT_ONE = 65536
 WEIGHT_HALF = 32768
 COLOR_MAX = 1023
 RESIDUAL_BITS = 14
-BASE_REVISION = 1
+BASE_REVISION = 2
 METAL_REVISION = 0
 
 
@@ -192,6 +192,21 @@ def pack_output(color, index, level, last):
 
 def revision_word(base=BASE_REVISION, metal=METAL_REVISION):
     return ((base & 0xFF) << 8) | (metal & 0xFF)
+
+
+# REVISION of each release, as (base, metal)
+RELEASE_REVISIONS = {
+    "1.2": (1, 0),
+    "1.3": (1, 1),
+    "2.0": (2, 0),
+}
+
+# first REVISION word with the start-error interrupt
+START_ERROR_REVISION = 0x101
+
+
+def has_start_error_interrupt(word):
+    return word >= START_ERROR_REVISION
 
 
 def pack_header(count, levels, base_size, threshold):
