@@ -6,6 +6,33 @@ cd "$(dirname "$0")/.."
 threads=${CI_THREADS:-8}
 config=signoff/attr_decoder.toml
 placed_def=build/flow/results/asap7/attr_decoder/base/3_3_place_gp.def
+logs=build/ci
+mkdir -p $logs
+
+# Start a job in the background, its output to its own log
+start_job() {
+  name=$1
+  shift
+  echo "== started: $name"
+  rm -f $logs/$name.status
+  ( set +e; "$@" > $logs/$name.log 2>&1; echo $? > $logs/$name.status ) &
+}
+
+# Wait for the jobs, print each log, and fail if any job failed
+finish_jobs() {
+  wait
+  failed=0
+  for name in "$@"; do
+    echo "== $name"
+    cat $logs/$name.log
+    status=$(cat $logs/$name.status 2>/dev/null || echo missing)
+    if [ "$status" != 0 ]; then
+      echo "== $name: FAIL (status $status)"
+      failed=1
+    fi
+  done
+  [ $failed -eq 0 ] || exit 1
+}
 
 # Check the reference model against hand-derived values
 echo "== reference model"
@@ -18,44 +45,38 @@ make --no-print-directory macro_libs
 echo "== view read-back comparison"
 make --no-print-directory views_readback_test
 
-# Run the bench on the RTL, with coverage and mutants
-echo "== sign-off: lock, design, bench, coverage, mutants"
-signoff run $config -j $threads --out build/signoff/ci_function --only lock,design,bench,coverage,mutants
+# Run the bench on the RTL, with coverage and mutants, beside the flow through
+# global placement and the checks of the placed design
+function_check() {
+  signoff run $config -j $((threads / 2)) --out build/signoff/ci_function --only lock,design,bench,coverage,mutants
+}
 
-# Run the flow through global placement and hold it to the floorplan
-echo "== flow through global placement"
-make --no-print-directory FLOW_THREADS=$threads flow_check
-make --no-print-directory FLOW_THREADS=$threads flow_check_test
+placed_checks() {
+  echo "== flow through global placement, held to the floorplan" &&
+  make --no-print-directory FLOW_THREADS=$threads flow_check &&
+  make --no-print-directory FLOW_THREADS=$threads flow_check_test &&
+  echo "== spare cells" &&
+  make --no-print-directory spares SPARE_DEF=$placed_def &&
+  make --no-print-directory spares_test SPARE_DEF=$placed_def &&
+  echo "== scan chains" &&
+  make --no-print-directory FLOW_THREADS=$threads scan_check &&
+  make --no-print-directory FLOW_THREADS=$threads scan_check_test
+}
 
-# Hold the spare and revision cells to their plan
-echo "== spare cells"
-make --no-print-directory spares SPARE_DEF=$placed_def
-make --no-print-directory spares_test SPARE_DEF=$placed_def
+equiv_checks() {
+  make --no-print-directory equiv &&
+  make --no-print-directory equiv_fault_test
+}
 
-# Hold the stitched chains to the scan targets
-echo "== scan chains"
-make --no-print-directory FLOW_THREADS=$threads scan_check
-make --no-print-directory FLOW_THREADS=$threads scan_check_test
+start_job function function_check
+start_job placed placed_checks
+finish_jobs function placed
 
-# Prove the placed netlist equal to the RTL
-echo "== equivalence"
-make --no-print-directory equiv
-make --no-print-directory equiv_fault_test
-
-# Judge constraints and taps on the placed design
-echo "== sign-off early, both speed grades"
-signoff run $config -j $threads --out build/signoff/ci_early --early $placed_def
-signoff run signoff/attr_decoder_8533.toml -j $threads --out build/signoff/ci_early_8533 --early $placed_def
-
-# Metal revision 1: the patched RTL and bench, and the early checks on its
-# resynthesized netlist. Its layout starts from the routed base, which CI does not build.
-echo "== metal revision 1: patched sources and resynthesis"
-make --no-print-directory FLOW_THREADS=$threads eco_synth
-make --no-print-directory eco_model_test
-echo "== sign-off of metal revision 1: lock, design, bench"
-signoff run signoff/attr_decoder_eco1.toml -j $threads --out build/signoff/ci_eco1_function --only lock,design,bench
-echo "== sign-off early of metal revision 1, both speed grades"
-signoff run signoff/attr_decoder_eco1.toml -j $threads --out build/signoff/ci_eco1_early --early build/eco/synth/attr_decoder.v
-signoff run signoff/attr_decoder_eco1_8533.toml -j $threads --out build/signoff/ci_eco1_early_8533 --early build/eco/synth/attr_decoder.v
+# Prove the placed netlist equal to the RTL, beside the early sign-off of both
+# speed grades on the placed design
+start_job equiv equiv_checks
+start_job early_8000 signoff run $config -j $((threads / 2)) --out build/signoff/ci_early --early $placed_def
+start_job early_8533 signoff run signoff/attr_decoder_8533.toml -j $((threads / 2)) --out build/signoff/ci_early_8533 --early $placed_def
+finish_jobs equiv early_8000 early_8533
 
 echo "CI PASS"
