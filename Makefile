@@ -31,6 +31,7 @@ model-test:
 	$(PYTHON) -m unittest model/test_model.py
 
 include tb/bench.mk
+include tests/new_line_mutants/mutants.mk
 include tools/tools.mk
 include flow/flow.mk
 include tools/sim.mk
