@@ -218,6 +218,14 @@ foreach flops $group_flops {
   }
 }
 
+# A chain may end on a core register other than a synchronizer's first stage
+proc scan_end_allowed {flop cfg_flops} {
+  if {[string match *meta_q* [$flop getName]]} {
+    return 0
+  }
+  return [expr {[lsearch -exact $cfg_flops $flop] < 0}]
+}
+
 # Order each group into four chains
 set definition {}
 set chain_lengths {}
@@ -272,13 +280,15 @@ for {set group 0} {$group < $group_count} {incr group} {
     }
     set keyed [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
 
-    # Keep a synchronizer's first stage off the chain's end
+    # Keep a synchronizer's first stage and the register port's flops off the
+    # chain's end. scan_out is timed on clk in functional mode, so a cfg_clk
+    # flop there would make an unsynchronized crossing to the port.
     set ordered {}
     foreach item $keyed {
       lappend ordered [lindex $item 2]
     }
     set last [expr {$length - 1}]
-    while {$last > 0 && [string match *meta_q* [[lindex $ordered $last] getName]]} {
+    while {$last > 0 && ![scan_end_allowed [lindex $ordered $last] $cfg_flops]} {
       incr last -1
     }
     if {$last < $length - 1} {
@@ -286,8 +296,8 @@ for {set group 0} {$group < $group_count} {incr group} {
       set ordered [lreplace $ordered $last $last]
       lappend ordered $tail
     }
-    if {[string match *meta_q* [[lindex $ordered end] getName]]} {
-      utl::error FLW 939 "Chain $port holds only synchronizer first stages."
+    if {![scan_end_allowed [lindex $ordered end] $cfg_flops]} {
+      utl::error FLW 939 "Chain $port holds only synchronizer first stages and register port flops."
     }
 
     # Stitch from scan_in through each flop to scan_out
