@@ -395,6 +395,9 @@ without derating, in every mode.
        29 and fails the goal.
      - Sign-off ``frozen`` at both ECO levels, with ``nets_rerouted``
        held to 28 and zero cells added, removed, moved and resized.
+       Run at release 1.3 (commit ``0817b5e``). Release 2.0 has no
+       metal edit, so nothing covers it now. A later metal fix has its
+       own ``frozen`` check.
    * - 41
      - A touched base net is rerouted whole, not only extended. The clock
        leaf of ``irq_enable_q`` moves from 26.5 um of M7 and 8.5 um of M3
@@ -412,6 +415,9 @@ without derating, in every mode.
        no buffer is needed.
      - Hold at FF in every mode on ``attr_decoder_eco1`` and
        ``attr_decoder_eco1_8533``. ``make eco_paths`` at both grades.
+       Run at release 1.3 (commit ``0817b5e``). In release 2.0 these are
+       ordinary paths of the rebuilt layout, covered by sign-off hold
+       at FF in every mode at both base levels and ``make hold_margin``.
    * - 42
      - The interface says that a pending or active slice, or a ``SLICES``
        count that has moved on, shows that a start was accepted. It cannot
@@ -452,6 +458,9 @@ without derating, in every mode.
        interrupt high followed by an access in the first cycle after it.
      - Every ``make eco_bench`` and ``make eco_bench_4state`` run.
        Sign-off bench, coverage and mutants at both ECO levels.
+       Run at release 1.3 (commit ``0817b5e``). Now ``make bench``, ``make
+       bench-4state`` and sign-off bench, coverage and mutants at both
+       base levels, with the twelve runs (row 54).
    * - 44
      - The error term must be 0 in core reset in the gates as in the RTL,
        because the flop of ``irq_level_q`` has no reset pin and the OA22
@@ -466,6 +475,10 @@ without derating, in every mode.
        so ``irq_level_q`` loads 0 in reset for both terms.
      - ``make eco_equiv``. Sign-off ``equiv`` and ``rtl`` at both ECO
        levels. ``make eco_reset_xsim_netlist``.
+       Run at release 1.3 (commit ``0817b5e``). Release 2.0 resets both
+       terms in the RTL. Now ``test=start_error_reset`` in every run
+       list, ``make reset_xsim_netlist``, and sign-off ``equiv`` and
+       ``rtl`` at both base levels.
    * - 45
      - A polarity or decode error in the gate-level edit, such as the
        QN-only SDFH flop giving the enable inverted, the AO22's hold term,
@@ -482,6 +495,9 @@ without derating, in every mode.
        hold. ``_46545_`` A1 on the tie-high cell makes bit 0 read 1.
      - ``make eco_equiv``. Sign-off ``equiv`` and ``rtl`` at both ECO
        levels.
+       Run at release 1.3 (commit ``0817b5e``). Release 2.0 has no
+       gate-level edit. Its netlist is synthesized from the RTL and
+       proved by sign-off ``equiv`` at both base levels.
    * - 46
      - The interrupt level could gain a crossing or a glitch.
      - none (holds)
@@ -490,6 +506,8 @@ without derating, in every mode.
        synchronizer into ``cfg_clk``. A level can change only at a core
        edge, and no new path crosses a domain.
      - Sign-off ``crossings`` at both ECO levels.
+       Run at release 1.3 (commit ``0817b5e``). Now sign-off
+       ``crossings`` at both base levels.
    * - 47
      - A release 1.2 driver that wrote 1 to the bits of ``IRQ_ENABLE``
        above bit 0. The release 1.2 interface did not ask for reserved
@@ -512,6 +530,11 @@ without derating, in every mode.
      - ``test=params`` with all ones written, expecting ``IRQ_ENABLE``
        to read 1 and no interrupt at a later ignored start.
        ``make eco_equiv``.
+       Run at release 1.3 (commit ``0817b5e``). From release 1.3 on,
+       ``IRQ_ENABLE`` reads 0x3 after all ones are written. Now
+       ``test=start_error`` writes all ones, expects 0x3 and
+       ``cfg_irq`` rising at the next ignored start, and the
+       integration notes give the rule for older drivers.
    * - 48
      - The chain check, the shift simulation and the spare check must take
        the used spares from the connection list and still fail on a bad
@@ -528,6 +551,11 @@ without derating, in every mode.
        81 other spare flops and every unused spare gate.
      - ``make eco_scan_check_routed``, ``make eco_scan_sim_routed``,
        ``make eco_spares_test`` and the two tests above.
+       Run at release 1.3 (commit ``0817b5e``). Now the base's chain check,
+       shift simulation and spare check and their bad-input tests
+       (``make scan_check_test``, ``make scan_sim_test`` and ``make
+       spares_test``) read the list of used spares, empty in release
+       2.0, in ``flow/spares_used.tsv``.
    * - 49
      - The specification says that no new net is long except the three
        between the clusters and the tap of ``command_wdata_q[1]``. The
@@ -538,6 +566,9 @@ without derating, in every mode.
      - The specification lists the two nets under the timing of the new
        paths. Their setup is judged at SS at both grades.
      - Setup at SS in every mode on both ECO levels.
+       Run at release 1.3 (commit ``0817b5e``). Release 2.0 places the new
+       logic afresh, and sign-off setup at SS at both base levels
+       covers it.
    * - 50
      - The specification says a revision bit moves in M1, V1 and M2 only.
        Revision 1 routes bit 0's tie-high net on M2 and M3.
@@ -546,6 +577,9 @@ without derating, in every mode.
        and routed with the other touched nets, on M2 and M3 for bit 0. Every layer is metal, so
        the base layers are unchanged.
      - Sign-off ``frozen`` (``base_layers``) at both ECO levels.
+       Run at release 1.3 (commit ``0817b5e``). In release 2.0 every revision
+       bit is on its tie-low cell, held by ``make spares``. A later
+       metal fix has its own ``frozen`` check.
    * - 51
      - The ``[frozen]`` keep list leaves out ``clock_tree``. A wrong clock
        pin in the connection list that moves a base flop to another leaf
@@ -555,6 +589,9 @@ without derating, in every mode.
      - ``clock_tree`` is kept, with ``spare_c063_flop`` under ``except``
        as the one sink that the change adds, and its reason.
      - Sign-off ``frozen`` at both ECO levels.
+       Run at release 1.3 (commit ``0817b5e``). Nothing covers it now,
+       because release 2.0 has no metal edit. A later metal fix has its
+       own ``frozen`` check.
    * - 52
      - A tester that loads revision 1 parts with the release 1.2 chain
        definition expects every bit of chain 0 wrongly, because the spare
@@ -564,3 +601,62 @@ without derating, in every mode.
        included, are built from the revision's layout and chains
        (``make views LAYOUT=eco1``), and the specification says so.
      - ``make views LAYOUT=eco1``. ``make eco_scan_sim_routed``.
+       Run at release 1.3 (commit ``0817b5e``). Release 2.0's views and chain
+       definition come from its own layout (``make views``), whose
+       chains ``make scan_check_routed`` and ``make scan_sim_routed``
+       check.
+
+Review of base revision 2
+-------------------------
+
+These findings concern base revision 2 (release 2.0), which takes the
+start-error interrupt of metal revision 1 into the RTL and returns the
+metal revision to 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 53
+     - A driver written to the rule of release 1.3, which enables the
+       start-error interrupt only where bits 7:0 of ``REVISION`` read 1,
+       loses the interrupt. On a release 2.0 part (0x0000_0200) it writes
+       0x1 to ``IRQ_ENABLE``, a start is ignored, ``IRQ_STATUS[1]`` reads
+       1 but ``cfg_irq`` stays low, and the driver waits for a slice that
+       never starts.
+     - serious
+     - ``REVISION`` is compared as a whole word, and the interrupt exists
+       from 0x0000_0101 on. The integration notes correct the rule, list
+       the released values and state the break as an erratum of release
+       1.3. Metal revision 1 on base revision 2 was not taken, because
+       bits 7:0 count the metal fixes on one set of base layers.
+     - The integration notes and their erratum. The model's tests of the
+       three values and of the old rule (``make model-test``).
+       ``test=revision`` reading 0x0000_0200 on the RTL and on the
+       layout's netlist (``make bench_4state_netlist``).
+   * - 54
+     - The two runs that test the new function, ``start_error`` and
+       ``start_error_reset``, drop out of every run list when the metal
+       revision 1 levels retire. A mutant that leaves ``error_enable_q``
+       out of reset would pass the ten older runs.
+     - serious
+     - Both runs join every run list of the base, and ``revision``,
+       ``start_error`` and ``start_error_reset`` are the four-state runs
+       on the layout's netlist.
+     - Sign-off bench, ``gatesim``, coverage and mutants with twelve
+       runs at both base levels. ``make new_line_mutants``, whose eleven
+       hand-made mutants of the new lines must each fail a run. The
+       time of ``make ci`` with the twelve runs is measured.
+   * - 55
+     - The model's revision cannot be taken from its patch, which set
+       metal revision 1 and gave 0x101 against the RTL's 0x200, and
+       nothing compared the two.
+     - minor
+     - The model takes base revision 2 and metal revision 0, and its
+       tests check the three released values.
+     - ``make model-test`` in CI.

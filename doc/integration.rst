@@ -17,7 +17,8 @@ Instance and views
 
 You instantiate the module ``attr_decoder`` with the ports of the interface
 document's section "Ports". It has no parameters. ``make views`` writes the
-hand-off views into ``build/views``:
+hand-off views of the base revision 2 layout (release 2.0) into
+``build/views``:
 
 ======================================== ====================================
 View                                     Contents
@@ -194,10 +195,9 @@ group ``g`` shifts on edges ``4n+g``, counted from the first edge at which
 ``scan_en`` is sampled high, as the interface document's section "Test
 mode" gives in full. A full load therefore takes four ``test_clk`` cycles
 for each flop of the longest chain. In capture every group takes every
-edge. Metal revision 1 adds one flop to chain 0 of group 0, which grows
-from 543 to 544 flops, and the longest chain stays at 548. Use the chain
-definition of the revision that you test, because the added flop also
-inverts every bit that passes it.
+edge. The chains of release 2.0 were derived again by placement, so its
+chain definition differs from those of releases 1.2 and 1.3. Use the
+chain definition of the release that you test.
 
 A pattern generator needs the following:
 
@@ -258,39 +258,62 @@ Revision register
 in bits 15:8 and the metal revision in bits 7:0. Software can read it at
 any time, and a write to it changes nothing.
 
-========= ============== ================ =========================
-Release   Base layers    Metal revision   ``REVISION`` reads
-========= ============== ================ =========================
-1.2       1              0                0x0000_0100
-1.3       1              1                0x0000_0101
-========= ============== ================ =========================
+========= ============== ================ ================== =======================
+Release   Base layers    Metal revision   ``REVISION`` reads Start-error interrupt
+========= ============== ================ ================== =======================
+1.0, 1.1  1              0                0x0000_0000 [#]_   No
+1.2       1              0                0x0000_0100        No
+1.3       1              1                0x0000_0101        Yes, made in metal
+2.0       2              0                0x0000_0200        Yes
+========= ============== ================ ================== =======================
 
-A fix made in the metal layers alone, on the spare cells that these base
+.. [#] These releases have no ``REVISION`` register, and address 0x09
+   reads as 0 like every unlisted address.
+
+A fix made in the metal layers alone, on the spare cells that the base
 layers carry, raises the metal revision and changes only bits 7:0. A new
-set of base layers raises bits 15:8. The block's outline, pins, views
-and base layers stay those of release 1.2 under a metal-only fix, and its
-new timing views replace the old ones.
+set of base layers raises bits 15:8 and returns bits 7:0 to 0. Under a
+metal-only fix the block's outline, pins and base layers stay those of its
+base, and the fix's own views replace the old ones.
 
-Metal revision 1 adds the start-error interrupt (``IRQ_STATUS[1]`` and
-``IRQ_ENABLE[1]``), which the interface document's section "Start
-errors" defines. Software tells the two revisions apart by bits 7:0 of
-``REVISION``, and enables the start-error interrupt only where they
-read 1.
+Compare ``REVISION`` as a whole word. The start-error interrupt
+(``IRQ_STATUS[1]`` and ``IRQ_ENABLE[1]``, defined in the interface
+document's section "Start errors") exists on every part whose
+``REVISION`` reads 0x0000_0101 or more, and you enable it only there.
 
 Reserved bits read as 0. Write them as 0, and ignore them in the value
-that you read, because a later metal revision can give them a meaning.
+that you read, because a later revision can give them a meaning.
 
-A driver written for metal revision 0 that writes the reserved bits of
-``IRQ_ENABLE`` as 0 behaves the same on both revisions, because the
-start-error interrupt stays disabled. In metal revision 1,
-``IRQ_STATUS[1]`` reads 1 after an ignored or rejected start even then,
-so a driver that compares the whole ``IRQ_STATUS`` word must mask the
-bits that it does not use, as the rule above asks. A driver that wrote all ones to ``IRQ_ENABLE``
-gets the start-error interrupt on metal revision 1 at the first ignored
-or rejected start. Its handler clears only ``IRQ_STATUS[0]``, which
-leaves ``cfg_irq`` high, so the handler is entered again without end.
-Write 1 to ``IRQ_ENABLE[0]`` alone to keep the behaviour of metal
-revision 0, or handle the start error by clearing ``STATUS[9:8]``.
+Erratum of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+As issued with release 1.3, these notes told software to tell the
+revisions apart by bits 7:0 of ``REVISION`` and to enable the start-error
+interrupt only where they read 1. That rule is wrong from release 2.0 on. A release
+2.0 part reads 0x0000_0200, whose bits 7:0 are 0, so a driver written to
+the rule runs it as a part without the interrupt. It writes 0x1 to
+``IRQ_ENABLE``, and when a start is ignored or rejected, ``IRQ_STATUS[1]``
+reads 1 but ``cfg_irq`` stays low. A driver that sleeps until the
+interrupt then waits for a slice that never starts. Any later metal fix,
+whose bits 7:0 read 2 or more, breaks the rule in the same way. Replace
+the test of bits 7:0 by the whole-word comparison above. Release 2.0 was
+not given metal revision 1 on its new base layers to suit such drivers,
+because bits 7:0 count the metal fixes made on one set of base layers.
+
+Older drivers
+~~~~~~~~~~~~~
+
+A driver written for release 1.2 or earlier that writes the reserved bits
+of ``IRQ_ENABLE`` as 0 behaves the same on every later release, because
+the start-error interrupt stays disabled. ``IRQ_STATUS[1]`` still reads 1
+after an ignored or rejected start, so a driver that compares the whole
+``IRQ_STATUS`` word must mask the bits that it does not use. A driver that
+wrote all ones to ``IRQ_ENABLE`` gets the start-error interrupt from
+release 1.3 on, at the first ignored or rejected start. Its handler clears
+only ``IRQ_STATUS[0]``, which leaves ``cfg_irq`` high, so the handler is
+entered again without end. Write 1 to ``IRQ_ENABLE[0]`` alone to keep the
+behaviour of release 1.2, or handle the start error by clearing
+``STATUS[9:8]``.
 
 Known limits
 ------------
@@ -306,8 +329,9 @@ Known limits
   net in the block's own timing, so through the views it is slower by up to
   4.7 ps on the scan inputs with the longest nets, and every ``cfg_clk``
   port moves by up to 2.6 ps through the driver on ``cfg_clk``
-  (``make views_readback``, listed in ``flow/readback_known.txt``). On
-  the views of release 1.2, ``scan_in[4]`` differs by 7.6 ps (setup) and
+  (``make views_readback``, listed in ``flow/readback_known.txt``).
+
+    On the views of release 1.2, ``scan_in[4]`` differs by 7.6 ps (setup) and
   7.4 ps (hold) and ``scan_out[8]`` by 2.1 ps (hold) at SS, beyond those
   bounds, with the cause not yet analysed.
 * ``rst_n`` is bounded by a max delay that ignores clock latency, and a

@@ -5,9 +5,7 @@ The block has three streams on its north edge, a register port on its
 south edge, and the clocks, resets and test ports. This document gives
 what you see at each port, fully enough to verify the block from its
 pins. The function that links the streams is in the specification.
-It covers metal revision 0 (release 1.2) and metal revision 1 (release
-1.3), which differ only in the start-error interrupt. Each bit that
-exists in one revision alone says so.
+It describes release 2.0 (base revision 2, metal revision 0).
 
 Ports
 -----
@@ -46,8 +44,8 @@ Port            Dir  Width Meaning
 ``cfg_wdata``   in   32    Write data
 ``cfg_ack``     out  1     Acknowledge, high for one ``cfg_clk`` cycle
 ``cfg_rdata``   out  32    Read data in the acknowledge cycle, else 0 [#]_
-``cfg_irq``     out  1     Interrupt (slice done, and start error in metal
-                           revision 1), a level on ``cfg_clk``
+``cfg_irq``     out  1     Interrupt (slice done and start error), a level
+                           on ``cfg_clk``
 ``test_clk``    in   1     Test clock, 200 MHz
 ``test_mode``   in   1     Test mode
 ``scan_en``     in   1     Scan shift enable
@@ -105,19 +103,19 @@ Addr  Name           Access Default Fields
                                     [2] points written, [5:4] phase,
                                     [8] start ignored, [9] start rejected
 0x06  ``IRQ_STATUS`` R/W1C  0       [0] slice done, [1] start error
-                                    (read-only, metal revision 1)
+                                    (read-only)
 0x07  ``IRQ_ENABLE`` RW     0       [0] slice-done interrupt enable,
                                     [1] start-error interrupt enable
-                                    (metal revision 1)
 0x08  ``SLICES``     R      0       [15:0] slices completed, modulo 65,536
-0x09  ``REVISION``   R      0x101   [7:0] metal revision, [15:8] base-layer
-                                    revision (0x100 in metal revision 0)
+0x09  ``REVISION``   R      0x200   [7:0] metal revision, [15:8] base-layer
+                                    revision
 ===== ============== ====== ======= =========================================
 
 Bits that the table does not list are reserved. They read as 0, but a
-later metal revision can give them a meaning, as metal revision 1 gave
-one to ``IRQ_ENABLE[1]``. Write every reserved bit as 0, and ignore
-reserved bits in the value that you read.
+later revision can give them a meaning, as release 1.3 gave one to
+``IRQ_ENABLE[1]``. Write every reserved bit as 0, in ``IRQ_ENABLE`` as
+in every other register, and ignore reserved bits in the value that you
+read.
 
 ``POINTS``, ``LEVELS``, ``BASE`` and ``THRESHOLD`` are the shadow set. A
 read returns the value last written. A write changes only the shadow set,
@@ -129,14 +127,16 @@ Bit 2 is set by every write of ``POINTS`` and cleared when a start is
 accepted.
 
 ``REVISION`` is a constant that tells software which revision of the block
-it runs on. Bits 15:8 hold the base-layer revision, which is 1 in releases
-1.2 and 1.3 and changes only with a new set of base layers. Bits 7:0 hold
-the metal revision, which is raised by a change made in metal layers
-alone: 0 in release 1.2 and 1 in release 1.3. The register therefore
-reads 0x0000_0100 in metal revision 0 and 0x0000_0101 in metal
-revision 1. Bits 31:16 read as 0. ``REVISION`` reads the same value in
-every state of the block: after either reset, while a slice runs and when
-it is idle. A write to it is acknowledged and changes no register.
+it runs on. Bits 15:8 hold the base-layer revision, which changes only
+with a new set of base layers and is 2. Bits 7:0 hold the metal revision,
+which is raised by a change made in metal layers alone and is 0. The
+register therefore reads 0x0000_0200. Bits 31:16 read as 0. Compare the
+whole word, never bits 7:0 alone, when you decide what a part has. The
+values of earlier releases are listed in the *Attribute decoder
+integration notes*, section "Revision register". ``REVISION`` reads the
+same value in every state of the block: after either reset, while a slice
+runs and when it is idle. A write to it is acknowledged and changes no
+register.
 
 ``cfg_irq`` is the level
 
@@ -145,7 +145,7 @@ it is idle. A write to it is acknowledged and changes no register.
    (IRQ_STATUS[0] & IRQ_ENABLE[0]) | (IRQ_STATUS[1] & IRQ_ENABLE[1])
 
 delayed by the synchronizer into ``cfg_clk`` (two to three ``cfg_clk``
-cycles). In metal revision 0 the second term is always 0.
+cycles).
 
 Starting a slice
 ~~~~~~~~~~~~~~~~
@@ -171,9 +171,9 @@ is set until the slice ends. At the end, ``IRQ_STATUS[0]`` is set and
 
 The rule on ``POINTS`` makes a start that is repeated after a reset of
 either domain harmless. The repeat is ignored, or rejected if the first
-start is still pending, and shows in ``STATUS[8]`` or ``STATUS[9]``. In
-metal revision 1 it also raises the start-error interrupt if that is
-enabled (see `Start errors`_).
+start is still pending, and shows in ``STATUS[8]`` or ``STATUS[9]``. It
+also raises the start-error interrupt if that is enabled (see `Start
+errors`_).
 
 A core reset returns every parameter to its default. After a core reset,
 write every parameter again before the next start, because a reset that
@@ -183,7 +183,7 @@ port except by reading the parameters back.
 Start errors
 ~~~~~~~~~~~~
 
-Metal revision 1 tells software of an ignored or rejected start by an
+The block tells software of an ignored or rejected start by an
 interrupt. ``IRQ_STATUS[1]`` is ``STATUS[8] | STATUS[9]``, a level rather
 than a sticky bit of its own. You clear it by writing 1 to both
 ``STATUS[8]`` and ``STATUS[9]``. A write to ``IRQ_STATUS[1]`` is ignored.
@@ -198,30 +198,13 @@ repeat is ignored or rejected and, with ``IRQ_ENABLE[1]`` set, raises
 the start-error interrupt while the slice is pending or running. A
 pending or active slice alone does not show that your last start was the
 one accepted, because an earlier slice can still be running. Count the
-starts that were accepted instead. After a start error, read ``SLICES``,
-``STATUS`` and ``SLICES`` again until the two counts agree. Your last
-start was accepted exactly when ``SLICES`` plus ``STATUS[0]`` plus
-``STATUS[1]`` equals the number of accepted starts counting this one
-(``SLICES`` wraps at 65,536, so compare modulo that). Whatever you find,
-clear ``STATUS[9:8]``, or the interrupt stays high.
-
-Metal revision 0
-~~~~~~~~~~~~~~~~
-
-Metal revision 0 has no start-error interrupt. Its registers differ from
-those of metal revision 1 only in these bits:
-
-=================== =============================== ===============================
-Bits                Metal revision 0 (release 1.2)  Metal revision 1 (release 1.3)
-=================== =============================== ===============================
-``IRQ_STATUS[1]``   Reads 0                         Start error
-``IRQ_ENABLE[1]``   Reads 0, and a write to it has  Start-error interrupt enable
-                    no effect
-``REVISION``        0x0000_0100                     0x0000_0101
-=================== =============================== ===============================
-
-``STATUS[8]`` and ``STATUS[9]`` behave the same in both revisions, so
-software that polls them needs no change.
+starts that were accepted instead. After a start error, and before your
+next start write, read ``SLICES``, ``STATUS`` and ``SLICES`` again until
+the two counts agree. Your last start was accepted exactly when
+``SLICES`` plus ``STATUS[0]`` plus ``STATUS[1]`` equals the number of
+accepted starts counting this one (``SLICES`` wraps at 65,536, so compare
+modulo that). Whatever you find, clear ``STATUS[9:8]``, or the interrupt
+stays high.
 
 Register port protocol
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -284,12 +267,12 @@ pending                                         after the running one ends.
 Start write while a start is pending            Rejected (``STATUS[9]``).
 Start write without a new ``POINTS`` write      Ignored (``STATUS[8]``).
 Ignored or rejected start with                  ``cfg_irq`` rises and stays
-``IRQ_ENABLE[1]`` set (metal revision 1)        high until ``STATUS[9:8]``
+``IRQ_ENABLE[1]`` set                           high until ``STATUS[9:8]``
                                                 are cleared. A pending or
                                                 running slice carries on.
 Write 1 to ``IRQ_STATUS[0]`` as a slice ends    The slice end wins and the bit
                                                 stays set.
-Write 1 to ``IRQ_STATUS[1]`` (metal revision 1) Ignored. The bit follows
+Write 1 to ``IRQ_STATUS[1]``                    Ignored. The bit follows
                                                 ``STATUS[9:8]``.
 Core reset during an access                     If the core performed the
                                                 access before the reset and

@@ -273,6 +273,47 @@ A color word is written to its bank when its odd rank completes, in the
 first cycle that the bank is not being read, at most three cycles later.
 Every rank more than three back is therefore in the banks when it is read.
 
+Interrupt
+~~~~~~~~~
+
+The register file raises ``cfg_irq`` for two sources, the end of a slice
+and a start write that was ignored or rejected. Their registers are:
+
+==================== ====== ======= ==================== ==============================
+Register, bit        Access Default RTL                  Meaning
+==================== ====== ======= ==================== ==============================
+``IRQ_STATUS[0]``    R/W1C  0       ``irq_status_q``     Slice done, set at each slice
+(0x06)                                                   end
+``IRQ_STATUS[1]``    R      0       ``start_error``      Start error, the OR of
+(0x06)                                                   ``STATUS[8]`` and ``STATUS[9]``
+``IRQ_ENABLE[0]``    RW     0       ``irq_enable_q``     Slice-done interrupt enable
+(0x07)
+``IRQ_ENABLE[1]``    RW     0       ``error_enable_q``   Start-error interrupt enable
+(0x07)
+==================== ====== ======= ==================== ==============================
+
+Bits 31:2 of both registers are reserved and read as 0. The level that
+reaches ``cfg_irq`` is registered in the core domain:
+
+::
+
+   start_error = ignored_q | rejected_q
+   irq_level_q <= (irq_status_q & irq_enable_q) | (start_error & error_enable_q)
+
+``irq_level_q`` passes through a two-flop synchronizer into ``cfg_clk``
+and drives ``cfg_irq``. ``start_error`` is a level of the two sticky
+``STATUS`` flags and has no flop of its own. It falls only when both flags
+are cleared through ``STATUS[9:8]``, and a write to ``IRQ_STATUS[1]`` is
+ignored. An ``IRQ_ENABLE`` write loads bit 0 into ``irq_enable_q`` and
+bit 1 into ``error_enable_q``. A slice end in the same cycle as a write
+that clears ``IRQ_STATUS[0]`` leaves the bit set.
+
+A core reset clears ``irq_status_q``, ``irq_enable_q``,
+``error_enable_q``, ``irq_level_q``, ``ignored_q`` and ``rejected_q``,
+so ``cfg_irq`` falls after the synchronizer's delay and stays low until
+software enables a source again. A register port reset leaves every one
+of them as it is.
+
 Clocks and resets
 -----------------
 
@@ -471,18 +512,20 @@ Revision register
 
 ``REVISION`` (address 0x09, read-only) gives the base-layer revision in
 bits 15:8 and the metal revision in bits 7:0. The base-layer revision is
-the RTL constant ``BASE_REVISION`` in ``attr_pkg``, 1 in release 1.2. Each
-bit of the metal revision comes from ``metal_revision``, which places a
-tie-high and a tie-low cell of the kit side by side for the bit and wires
-the bit to one of them, as its ``VALUE`` parameter says (0 in release
-1.2). Both cells are kept by synthesis and by the floorplan, and the
-placement stage fixes each pair beside the read multiplexer that the bit
-feeds. A metal fix moves a bit's net from one cell of its pair to the
-other in metal alone, so the base layers do not change. The router may
-take the moved net up to M3 or higher, as in metal revision 1, where bit 0
-runs on M2 and M3. The spare check traces each bit's net through logic
-to its own bit of the read data register, so a bit that synthesis folded
-as a constant would fail. The register has no
+the RTL constant ``BASE_REVISION`` in ``attr_pkg``, which is 2 in release
+2.0 (1 in releases 1.2 and 1.3). Each bit of the metal revision comes
+from ``metal_revision``, which places a tie-high and a tie-low cell of the
+kit side by side for the bit and wires the bit to one of them, as its
+``VALUE`` parameter says. ``VALUE`` is ``METAL_REVISION`` in ``attr_pkg``,
+0 in release 2.0, so every bit is wired to its tie-low cell and the
+register reads 0x0000_0200. Both cells are kept by synthesis and by the
+floorplan, and the placement stage fixes each pair beside the read
+multiplexer that the bit feeds. A metal fix moves a bit's net from one
+cell of its pair to the other in metal alone, so the base layers do not
+change. The router may take the moved net up to M3 or higher, as in
+release 1.3, where bit 0 ran on M2 and M3. The spare check traces each
+bit's net through logic to its own bit of the read data register, so a
+bit that synthesis folded as a constant would fail. The register has no
 flop, and a write to it changes nothing.
 
 Spare cell clusters
@@ -531,7 +574,10 @@ while any logic cell lies farther than 18 um (Manhattan, as every
 distance here) from every placed cluster, a cluster is added at the
 centroid of the far cells around the farthest one.
 Cells that global placement left over a macro are not counted, because
-legalization moves them.
+legalization moves them. In the layout of base revision 2 (the build whose
+checksums ``runs/base_layers.sha256`` holds) the stage placed 84 clusters,
+59 by density and 25 for coverage, 117.6 um2 in all, and none of them is in
+use.
 
 The longest distance from a cell of the synthesized logic to the centre
 of its nearest cluster is held to 20 um (Manhattan) on the final layout,
@@ -582,256 +628,89 @@ move. A metal-only fix is held to these base layers by sign-off's
 ``[frozen]`` check (``base_layers``) in the fix's own configuration,
 which also names the spares that the fix uses.
 
+The chain check, the shift simulation and the spare check read the list
+of used spares in ``flow/spares_used.tsv``, one pin connection a line.
+The list is empty in release 2.0, so every spare is held to the rules
+above. A metal fix lists its connections there, and the checks then
+expect the listed flop in its chain, the listed pins on their logic nets
+and the revision bits on the cells that the fix chose.
+
+Base revision 2
+---------------
+
+Release 2.0 is base revision 2. It takes the start-error interrupt of
+metal revision 1 (see Metal revision 1) into the RTL, so that the spares
+are free again for the next metal fix and later work starts from one
+source. The function is that of release 1.3, now made in the base layers,
+and the metal revision is back at 0.
+
+========================================= ================================ ================================
+Item                                      Release 1.3 (base 1, metal 1)    Release 2.0 (base 2, metal 0)
+========================================= ================================ ================================
+``IRQ_STATUS[1]``, ``IRQ_ENABLE[1]``,     Spare cells wired in metal       RTL of ``reg_file``
+start-error term of ``cfg_irq``
+``BASE_REVISION``, ``METAL_REVISION``     1, 1                             2, 0, every revision bit on its
+                                                                           tie-low cell
+``REVISION`` (0x09)                       0x0000_0101                      0x0000_0200
+Spares                                    12 of clusters c063 and c064     None in use
+                                          in use
+========================================= ================================ ================================
+
+Every other register, bit, port and timing budget is unchanged. The RTL
+freeze of release 1.0 is reopened for this change alone, because it
+carries the fix of release 1.3 into the base layers. The model, the bench
+and the cases take the change as ordinary source. The runs
+``start_error`` and ``start_error_reset`` join every run list of the
+base, and the four-state runs on the layout's netlist are ``revision``,
+``start_error`` and ``start_error_reset``.
+
+The layout is rebuilt by the unchanged scripts on the unchanged outline
+(die 213.84 x 167.94 um), pins and pin order. Synthesis, placement, the
+spare cell stage, the chain order and routing all run afresh. The change
+adds one flop (``error_enable_q``) and a few gates, and the final
+utilization is held to the allowance given under Spare cell clusters, as
+before.
+The chains are derived again by placement, so the chain definition of
+release 2.0 differs from those of releases 1.2 and 1.3, and the hand-off
+views are written from this layout. ``runs/base_layers.sha256`` holds the
+checksums of the new base. The sign-off levels are ``attr_decoder`` and
+``attr_decoder_8533`` alone.
+
 Metal revision 1
 ----------------
 
-Release 1.3 is metal revision 1 of the block, made on the base layers of
-release 1.2 in the metal and via layers alone. It adds a
-start-error interrupt. A start write that is ignored or rejected sets
-``STATUS[8]`` or ``STATUS[9]``, and in metal revision 0 nothing tells
-software unless it polls ``STATUS``. A driver that queues slices and
-sleeps until the slice-done interrupt then waits for a slice that never
-starts. The RTL, bench, model and cases of release 1.2 stay as they are,
-and the change is kept as patches in ``eco/``, which ``make eco_sources``
-applies to a copy under ``build/eco``.
+Release 1.3 was metal revision 1 of the block, made in the metal and via
+layers alone on the base layers of release 1.2, whose routed layout it
+edited. It added the start-error interrupt, because in metal revision 0
+an ignored or rejected start sets ``STATUS[8]`` or ``STATUS[9]`` and
+nothing else, so a driver that sleeps until the slice-done interrupt
+waits for a slice that never starts.
 
-Registers and interrupt
-~~~~~~~~~~~~~~~~~~~~~~~
+The edit added, removed, moved and resized no cell. It wired in twelve
+spare cells of clusters c063 and c064 and moved four pins of base cells
+to new nets. Cluster c063, about 7 um from ``irq_enable_q`` and the
+status flags, held ``error_enable_q`` in its spare flop with the flop's
+next-state logic, ``start_error`` and the masked error term. Cluster
+c064, beside ``irq_level_q`` and ``read_data_q[1]``, held the OR terms
+that load them. Revision bit 0 moved to its tie-high cell. The spare flop
+joined chain 0 of group 0 directly after ``irq_enable_q``, which grew that
+chain from 543 to 544 flops and added one inversion, so release 1.3 had a
+chain definition of its own.
 
-==================== ====== ======= ==========================================
-Register, bit        Access Default Meaning
-==================== ====== ======= ==========================================
-``IRQ_STATUS[1]``    R      0       Start error, ``STATUS[8] | STATUS[9]``
-(0x06)
-``IRQ_ENABLE[1]``    RW     0       Start-error interrupt enable
-(0x07)                              (``error_enable_q``)
-``REVISION[7:0]``    R      0x01    Metal revision 1, so that the register
-(0x09)                              reads 0x0000_0101
-==================== ====== ======= ==========================================
+The 28 nets whose pins changed were routed in a separate session with
+every other net held as fixed special wiring, and spliced into the
+edited layout. The router's incremental mode was not used, because it
+also reroutes neighbouring nets and clock trunks, which would move clock
+arrivals on a base with about 10 ps of hold margin at FF. Sign-off's
+``[frozen]`` check held the result to the base layers, pins, outline and
+clock tree of release 1.2, with zero cells changed and exactly 28 nets
+rerouted. Release 1.3 was signed off at its own levels,
+``attr_decoder_eco1`` and ``attr_decoder_eco1_8533``, in run 09.
 
-``IRQ_STATUS[1]`` is a level and holds no state of its own. It is cleared
-by clearing both ``STATUS`` bits, and a write to it is ignored.
-``error_enable_q`` is loaded from bit 1 of every ``IRQ_ENABLE`` write,
-beside ``irq_enable_q`` from bit 0, and is cleared by a core reset. The
-reserved bits of ``IRQ_ENABLE`` (31:2) read as 0 and are to be written
-as 0. Every other register, bit and port is unchanged.
-
-``cfg_irq`` still comes from the core-domain level register
-``irq_level_q``, which now loads
-
-::
-
-   start_error = ignored_q | rejected_q
-   irq_level_q <= (irq_status_q & irq_enable_q) | (start_error & error_enable_q)
-
-and passes through the same two-flop synchronizer into ``cfg_clk``, so no
-crossing is added. The flop of ``irq_level_q`` has no reset pin, and
-synthesis folded its synchronous reset into the AND gate of the
-slice-done term. The error term is ORed in after that gate, so it carries
-its own reset mask, and the level register stays 0 in core reset for
-both terms.
-
-Netlist edit
-~~~~~~~~~~~~
-
-The change is made on the routed release 1.2 layout, not by a new
-synthesis. ``eco/connections.tsv`` lists every pin connection that it
-makes, with the RTL meaning of each net. No cell is added, removed,
-moved, resized or swapped to another threshold. Twelve spare cells of
-clusters c063 and c064 are wired in, and four pins of base cells move to
-new nets:
-
-======================================== ===== ==============================
-Base pin                                 Pin   Moves to
-======================================== ===== ==============================
-``u_reg_file.irq_level_q``               D     Next state from
-                                                ``spare_c064_oa22``
-``u_reg_file.read_data_q[1]``            D     ``read_word[1]`` from
-                                                ``spare_c064_inv_0``
-``u_reg_file.irq_status_q``              SI    ``spare_c063_flop`` QN
-``_46545_`` (read multiplexer of         A1    Tie-high cell of revision
-revision bit 0)                                 bit 0
-======================================== ===== ==============================
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cluster
-     - Spare cell
-     - Function
-   * - c063
-     - ``spare_c063_flop`` (SDFHx1)
-     - ``error_enable_q``. Its only output is QN, so it gives the enable
-       inverted.
-   * - c063
-     - ``spare_c063_inv_0`` (INVx2)
-     - ``write_irq_enable``, inverted
-   * - c063
-     - ``spare_c063_ao22`` (AO22x1)
-     - Next ``error_enable_q`` before reset, inverted. It selects the
-       inverted ``command_wdata_q[1]`` while ``write_irq_enable`` is high
-       and the flop's own QN otherwise.
-   * - c063
-     - ``spare_c063_nor2_0`` (NOR2x1)
-     - Next state of ``error_enable_q``, 0 in core reset
-   * - c063
-     - ``spare_c063_nand2_0`` (NAND2x1)
-     - ``start_error``, from the QN outputs of ``ignored_q`` and
-       ``rejected_q``
-   * - c063
-     - ``spare_c063_inv_1`` (INVx2)
-     - ``error_enable_q``
-   * - c063
-     - ``spare_c063_nand2_1`` (NAND2x1)
-     - Error term, inverted
-   * - c063
-     - ``spare_c063_nor2_1`` (NOR2x1)
-     - Error term, 0 in core reset
-   * - c064
-     - ``spare_c064_oa22`` (OA22x2)
-     - Next state of ``irq_level_q``, the OR of the slice-done term and
-       the masked error term, with each input pair on one net
-   * - c064
-     - ``spare_c064_ao22`` (AO22x1)
-     - Bit 1 of the ``IRQ_STATUS`` and ``IRQ_ENABLE`` reads
-   * - c064
-     - ``spare_c064_nor2_0`` (NOR2x1)
-     - OR with bit 1 of the base read word, inverted
-   * - c064
-     - ``spare_c064_inv_0`` (INVx2)
-     - ``read_word[1]``, into ``read_data_q[1]``
-
-The edit taps these base nets:
-
-=========================================================== ==================================
-Net                                                         RTL meaning
-=========================================================== ==================================
-``clknet_leaf_44_u_clock_ctrl_u_group_gate_0__u_gate_gclk`` Clock leaf of ``irq_enable_q``
-``net1575``                                                 Scan enable of ``irq_enable_q``
-``_02789_``                                                 ``irq_enable_q`` QN, scan in
-``_24758_``                                                 ``write_irq_enable``
-``_00113_``                                                 ``command_wdata_q[1]``, inverted
-``net3541``                                                 Core reset
-``_02786_``, ``_02787_``                                    ``ignored_q`` and ``rejected_q``,
-                                                            inverted
-``_25092_``                                                 Slice-done term of the interrupt
-                                                            level
-``_12790_``, ``_12788_``                                    ``IRQ_STATUS`` and ``IRQ_ENABLE``
-                                                            address decode
-``_12802_``                                                 Bit 1 of the base read word
-``_43829_``                                                 Tie-high cell of revision bit 0
-=========================================================== ==================================
-
-Choice of spares
-~~~~~~~~~~~~~~~~
-
-The gates are split so that each function sits next to the registers it
-feeds. Cluster c063, centred at about (49.3, 53.1) um, lies about 7 um
-from ``irq_enable_q``, ``ignored_q``, ``rejected_q`` and the register
-file's address decode. It takes the enable flop with its next-state
-logic, ``start_error`` and the masked error term. Cluster c064, centred
-at about (49.9, 10.4) um, lies beside ``irq_level_q`` and
-``read_data_q[1]``, and takes the OR terms that load them and the AO22 of
-the new read bit. No new net is therefore long except the three that
-cross from c063 to c064 (``start_error``, ``error_enable_q`` and the
-masked error term, about 40 um each) and ``command_wdata_q[1]``, whose
-register stands at the south edge with the register port, about 75 um
-from c063. The crossing nets are about the 40 um of fix wire that
-Spare cell clusters budgets for one spare gate.
-
-The two clusters keep their other cells for a later fix: c063 its
-buffer, OA22 and XOR2, and c064 its flop, buffer, one inverter, both
-NAND2, one NOR2 and its XOR2. A hold or slew fix on this change, if one
-were needed, would use spare buffers and inverters, never a new cell.
-
-Routing
-~~~~~~~
-
-A touched net is every net whose pin set changes: the 25 nets that the
-edit names, the two clusters' tie nets (``spare_c063_low`` and
-``spare_c064_low``) and the tie-low net of revision bit 0, 28 in all.
-Their wires are removed, and the patched design is written as DEF. A
-separate router session reads that DEF, makes every other net a special
-net with its routed shapes as fixed special wiring, and routes only the
-touched nets, on M1 to M7. Their wiring is then spliced into the patched
-DEF, so every other net keeps its base wiring exactly.
-
-The router's incremental mode is not used, because it also reroutes
-neighbouring nets and clock trunks. That would move clock arrivals on a
-base with about 10 ps of hold margin at FF, where no buffer may be
-added.
-
-Sign-off's ``[frozen]`` check compares the result with the final DEF of
-the base, keeping ``base_layers``, ``pins``, ``pin_order``, ``outline``
-and ``clock_tree`` (with ``spare_c063_flop`` as its one new sink), with
-goals of zero cells added, removed, moved and resized
-and of ``nets_rerouted`` equal to the 28 touched nets. Metal revision 1
-has its own two sign-off levels, ``attr_decoder_eco1`` (1.0 ns) and
-``attr_decoder_eco1_8533`` (0.9375 ns), with the limits of the base
-levels.
-
-Scan
-~~~~
-
-``spare_c063_flop`` takes its clock from the leaf net of
-``irq_enable_q`` and its scan enable from the net of ``irq_enable_q``. It
-joins chain 0 of group 0 (``scan_in[0]`` to ``scan_out[0]``) directly
-after ``irq_enable_q``, ahead of ``irq_status_q``, which is on the same
-clock leaf. That chain grows from 543 to 544 flops, against 542 for the
-shortest chain and 548 for the longest, within the 5% balance, and a full
-load still takes four cycles of ``test_clk`` per flop of the longest
-chain. The chain has one inversion more, so the chain definition of
-metal revision 1 must give its new polarities. The release 1.2
-definition is wrong for metal revision 1 from flop 281 of chain 0 on, so
-the views of release 1.3 are written from the metal revision 1 layout
-(``make views LAYOUT=eco1``), whose chain definition holds the spare flop.
-The other 81 spare flops stay in no chain.
-
-Timing of the new paths
-~~~~~~~~~~~~~~~~~~~~~~~
-
-============================================ ========================= ==============================
-Start                                        End                       Longest chain of spare gates
-============================================ ========================= ==============================
-``command_wdata_q[1]``, ``error_enable_q``,  ``error_enable_q``        Inverter, AO22, NOR2
-the access and address registers through
-``write_irq_enable``, the core reset
-synchronizer
-``ignored_q``, ``rejected_q``,               ``irq_level_q``           NAND2 (or inverter), NAND2,
-``error_enable_q``, the core reset                                     NOR2, OA22
-synchronizer
-``ignored_q``, ``rejected_q``,               ``read_data_q[1]``        NAND2 (or inverter), AO22,
-``error_enable_q``, the address registers                              NOR2, inverter
-============================================ ========================= ==============================
-
-Two base paths also grow: the slice-done term into ``irq_level_q`` gains
-the OA22, and bit 1 of the base read word into ``read_data_q[1]`` gains
-the NOR2 and the inverter. In test mode the new shift links run from
-``irq_enable_q`` to the spare flop and from the spare flop to
-``irq_status_q``, all three on one clock leaf.
-
-Both ends of every new path are clocked by ``clk``, so each is a
-single-cycle register-to-register path of the core domain, bounded by the
-stage budget under Timing budget (about 770 ps of logic and wire at
-1.0 ns and 707 ps at 0.9375 ns). No path crosses to ``cfg_clk``.
-``irq_level_q`` and ``read_data_q`` keep their crossings and their bounds
-of one core period. Each new path passes one to four spare gates after
-logic that the register file already had, and at most one 40 um net
-between clusters, or the 75 um tap of ``command_wdata_q[1]``, which
-drives its two gates straight from the register. The new paths therefore
-have most of a cycle at either grade.
-
-Hold is timed again at FF in every mode on the new paths and the two
-shift links. The five flops on the clock leaf of ``irq_enable_q`` are
-timed again as well, because that leaf net is touched and routed again.
-The shortest new path is the shift link from the spare flop into the scan
-input of ``irq_status_q``, which is also timed in functional mode. The
-paths into ``error_enable_q`` (the core reset through the NOR2, and the
-flop's own loop through its AO22 and NOR2) come next. The touched base
-nets are routed whole, so the core reset copy ``net3541`` and the scan
-enable ``net1575`` are routed again too. Their loads see new wire, as do
-the five flops of the rerouted clock leaf, which are clocked about 2 ps
-later.
+The patches, the edit and routing scripts and the checks of that change
+are not carried on the main line, because their edits name nets of the
+release 1.2 netlist and no longer apply to the RTL. Release 1.3 is built
+from its own commit, ``0817b5e``.
 
 Reference model
 ---------------
