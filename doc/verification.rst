@@ -14,35 +14,50 @@ hung run. The whole set takes about one second in Verilator. ``make
 bench`` runs it there, and ``make bench-4state`` runs it in the four-state
 simulator from unknown initial state.
 
-================== ==========================================================
-Run                What it checks
-================== ==========================================================
-``workload``       Two dense 2,048-point slices back to back, the second
-                   started while the first runs. Prints ``lanes``,
-                   ``point_cycles`` and ``slice_cycles``.
-``chain``          Each point's nearest neighbor is the point decoded just
-                   before it, at one color every four cycles.
-``random``         Six random slices with gaps on all three streams.
-``edge``           Duplicated points, a short slice after a full one over
-                   the same region, one and sixteen levels, a one-point
-                   slice, wide nodes and the siblings case.
-``backpressure``   Random ``out_ready`` and valid gaps, valid dropping
-                   before a transfer, a long color stall.
-``params``         Parameter writes in mid-slice, start outcomes, STATUS,
-                   IRQ, SLICES, defaults, ``REVISION`` and unlisted addresses.
-``core_reset``     Core reset in ingest and in prediction, and across a
-                   register access at each phase, ``REVISION`` read in the
-                   first cycle after a core reset and across one.
-``cfg_reset``      Register port reset at each phase of an access and of a
-                   start, and across a ``REVISION`` read or write, with a
-                   read in the first cycle after the reset.
-``shift``          Test mode with shift and capture, no transfer on any
-                   port, group 0 shifting, then both resets and a slice.
-``revision``       ``REVISION`` after both resets, in each phase of a slice
-                   and after it, and 156 writes to it, after each of which
-                   it and every other register read as before, while the
-                   slice still decodes correctly.
-================== ==========================================================
+====================== ==========================================================
+Run                    What it checks
+====================== ==========================================================
+``workload``           Two dense 2,048-point slices back to back, the second
+                       started while the first runs. Prints ``lanes``,
+                       ``point_cycles`` and ``slice_cycles``.
+``chain``              Each point's nearest neighbor is the point decoded just
+                       before it, at one color every four cycles.
+``random``             Six random slices with gaps on all three streams.
+``edge``               Duplicated points, a short slice after a full one over
+                       the same region, one and sixteen levels, a one-point
+                       slice, wide nodes and the siblings case.
+``backpressure``       Random ``out_ready`` and valid gaps, valid dropping
+                       before a transfer, a long color stall.
+``params``             Parameter writes in mid-slice, start outcomes, STATUS,
+                       IRQ, SLICES, defaults, ``REVISION`` and unlisted addresses.
+``core_reset``         Core reset in ingest and in prediction, and across a
+                       register access at each phase, ``REVISION`` read in the
+                       first cycle after a core reset and across one.
+``cfg_reset``          Register port reset at each phase of an access and of a
+                       start, and across a ``REVISION`` read or write, with a
+                       read in the first cycle after the reset.
+``shift``              Test mode with shift and capture, no transfer on any
+                       port, group 0 shifting, then both resets and a slice.
+``revision``           ``REVISION`` after both resets, in each phase of a slice
+                       and after it, and 156 writes to it, after each of which
+                       it and every other register read as before, while the
+                       slice still decodes correctly.
+``start_error``        Each interrupt source alone and both together on
+                       ``IRQ_STATUS`` and ``cfg_irq``, each enable bit and each
+                       clear, ``IRQ_STATUS[1]`` following ``STATUS[8]`` and
+                       ``STATUS[9]``, writes to ``IRQ_STATUS[1]`` ignored,
+                       ``IRQ_ENABLE`` bits 31:2 reading 0, and a start error
+                       swept in core-cycle steps across a slice end.
+``start_error_reset``  A core reset with the interrupt raised (``cfg_irq``
+                       falls in reset, ``IRQ_ENABLE`` reads 0), a register port
+                       reset alone with ``cfg_irq`` high and low, and a start
+                       repeated after a ``cfg_rst_n`` pulse that lost its
+                       acknowledge: the repeat is ignored or rejected, and
+                       ``STATUS[1:0]`` and ``SLICES`` tell the driver what ran.
+====================== ==========================================================
+
+The bench expects ``REVISION`` to read 0x0000_0200 (base revision 2, metal
+revision 0) wherever it reads it.
 
 Figures from ``test=workload`` at commit ``e916b1c``: ``lanes`` 8,
 ``point_cycles`` 4.000 and ``slice_cycles`` 11,328.
@@ -219,80 +234,34 @@ slow-corner Liberty functions, because the kit's Verilog flop models race
 in Verilator behind an extra gating level. Hold in shift is left to
 timing analysis.
 
-Metal revision 1
-----------------
+Start-error interrupt
+---------------------
 
-The RTL, bench, model and cases of release 1.2 stay as they are, and metal
-revision 1 is verified on a patched copy (``make eco_sources`` applies
-``eco/rtl.patch``, ``eco/model.patch`` and ``eco/bench.patch`` under
-``build/eco/src``). The patched bench keeps every check of release 1.2, with
-``REVISION`` expected as 0x0000_0101 and ``IRQ_ENABLE`` reading back bits
-1:0, and adds two runs. ``make eco_bench`` runs all twelve in Verilator and
-``make eco_bench_4state`` in the four-state simulator.
+The runs ``start_error`` and ``start_error_reset`` came with metal
+revision 1 (release 1.3), where they ran on a patched copy of the RTL and
+bench. In base revision 2 they are ordinary runs of every list: sign-off's
+bench and gate-level runs, ``make bench`` and ``make bench-4state``.
 
-======================= =======================================================
-Run                     What it checks
-======================= =======================================================
-``start_error``         Each interrupt source alone and both together on
-                        ``IRQ_STATUS`` and ``cfg_irq``, ``cfg_irq`` rising and
-                        falling with each enable bit and each clear,
-                        ``IRQ_STATUS[1]`` following ``STATUS[8]`` and
-                        ``STATUS[9]`` set and cleared separately, writes to
-                        ``IRQ_STATUS[1]`` ignored, ``IRQ_ENABLE`` bits 31:2
-                        reading 0 (an all-ones write of a release 1.2 driver
-                        enables the start-error interrupt), and a start error
-                        swept over 57 cycles around a slice end, one step of
-                        which lands both in one core cycle.
-``start_error_reset``   A core reset with the interrupt raised (``cfg_irq``
-                        falls in reset and stays low, ``IRQ_ENABLE`` reads 0),
-                        a register port reset alone with ``cfg_irq`` high and
-                        low (unchanged), and a start repeated after a
-                        ``cfg_rst_n`` pulse that lost its acknowledge, with the
-                        block idle, with another slice running, after a short
-                        slice and without ``POINTS``: the repeat is ignored or
-                        rejected, the slices decode correctly, ``SLICES``
-                        counts one a slice and ``STATUS[1:0]`` shows what was
-                        armed.
-======================= =======================================================
+``make new_line_mutants`` checks the bench against eleven mutants of the
+new RTL lines, listed in ``tests/new_line_mutants/mutants.json``: the
+error term dropped, the enable's write bits swapped, the enable left out of
+reset, each flag alone as the start error, the error term gated by the
+slice-done enable or by no enable, the ``IRQ_STATUS`` read bits swapped,
+the enable loaded from bit 2, ``IRQ_ENABLE[1]`` reading the wrong enable,
+and ``REVISION`` left at base revision 1. Each mutant is built in Verilator
+from its own copy of ``rtl/``, after an unmutated copy has passed all
+twelve runs. At commit ``5c2eca9`` every mutant was caught, the enable left
+out of reset by ``start_error_reset`` and the other ten by
+``start_error``, in 49 minutes with three builds at a time. With
+``--all-runs``, two mutants fail one run only: the enable left out of reset
+(``start_error_reset``) and ``IRQ_ENABLE[1]`` reading the wrong enable
+(``start_error``). ``make new_line_mutants_fault_test`` adds a
+comment-only change, which survives, so the check fails as it must. These
+mutants were not run in the four-state simulator.
 
-``REVISION`` is checked after each reset, during a slice and after it, in
-these runs and in every run that checked it before. The new checks fail on
-the release 1.2 RTL (six runs fail, first on ``IRQ_STATUS`` reading 0 after
-an ignored start and on ``REVISION``). Eleven hand-made mutants of the new
-RTL lines (the error term dropped, write data bits swapped, the enable left
-out of reset, each flag alone as the start error, the term gated by the
-other enable, the read bits swapped, the enable loaded from bit 2, and
-others) each fail at least one run in Verilator. Two of them are caught by
-one run only: the enable left out of reset (``start_error_reset``) and
-``IRQ_ENABLE[1]`` reading the wrong enable (``start_error``). These mutants
-were not run in the four-state simulator.
+``make bench_4state_netlist`` runs ``revision``, ``start_error`` and
+``start_error_reset`` on the layout's final netlist in the four-state
+simulator, with the kit's cell models and timing checks off. All three
+passed on the base revision 2 layout (commit ``ec848ff``), as did the
+twelve runs of ``make bench-4state`` on the RTL.
 
-On the patched RTL, sign-off's coverage check gave 924 of 924 lines and 519
-of 519 branches, and its mutant check caught 26 of 30 and 18 of 20, with the
-six survivors of release 1.2 and none on the new code (run 09, both eco
-levels). ``make eco_bench_4state_netlist`` runs ``revision``,
-``start_error`` and ``start_error_reset`` on the metal revision 1 netlist in
-the four-state simulator, with the kit's cell models, and all three pass.
-
-The layout's netlist of metal revision 1 is proved equal to the patched RTL
-by ``make eco_equiv``, with the stages of the patched RTL's resynthesis as
-the proof's hints and the spare flop given the name of ``error_enable_q``.
-It compares the 101 outputs and the pins of the 16 boxed memories and clock
-gates, with the constants and boxes of the base proof, and
-``make eco_equiv_fault_test`` shows that it refutes a netlist with one
-changed gate before ``error_enable_q``. The hints must come from the patched
-RTL's run, because a run's stages begin at the RTL that it read. With the
-base run's stages the proof had no guide at ``irq_level_q`` and ended
-without a verdict. The same equivalence also holds in two steps, by
-sign-off's ``equiv`` check (the layout against the resynthesized netlist)
-and ``make eco_equiv_synth`` (that netlist against the patched RTL).
-
-The checks of the layout take the list of used spares from
-``eco/connections.tsv`` (``SPARE_USED``). The chain check and the shift
-simulation then expect ``spare_c063_flop`` after ``irq_enable_q`` in chain
-0, the spare check expects the listed pins on their logic nets and revision
-bit 0 on its tie-high cell, and every other spare keeps the rules of
-release 1.2. Each fails on a spare in use that the list does not name, on a
-list that leaves out a used spare, and on a chain definition without the
-used flop (``make eco_spares_test``, ``make eco_scan_check_test`` and
-``make eco_scan_sim_test``).
