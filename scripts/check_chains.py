@@ -217,7 +217,8 @@ def check(chains, design, used_flops=None):
         faults.append(f"used spare flop {flop} is not in the DEF")
     if listed:
         where = ", ".join(f"{flop} in chain {placed[flop]}" for flop in sorted(used_flops) if flop in placed)
-        print(f"{spares} spare flops in no chain, {len(used_flops)} used by the list ({where or 'in no chain'})")
+        used_text = f"{len(used_flops)} used by the list ({where or 'in no chain'})" if used_flops else "none used by the list"
+        print(f"{spares} spare flops in no chain, {used_text}")
     else:
         print(f"{spares} spare flops, in no chain")
     if faults:

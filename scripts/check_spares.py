@@ -98,20 +98,30 @@ def read_netlist_cells(path):
     return names
 
 
+USED_HEADER = "# instance\tpin\tnet\tmeaning"
+
+
 def read_used(path):
     """Pin connections of a metal change: instance, pin, net and meaning."""
     rows = []
+    header = False
     with open(path) as listing:
         for number, line in enumerate(listing, 1):
+            if line.rstrip("\n") == USED_HEADER:
+                header = True
             if not line.strip() or line.startswith("#"):
                 continue
+            if not header:
+                raise ValueError(f"{path}:{number}: row before the column header: {line.strip()[:120]}")
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 4 or not all(field.strip() for field in fields[:3]):
                 raise ValueError(f"{path}:{number}: unparsed row: {line.strip()[:120]}")
             rows.append({"instance": fields[0].replace("\\", ""), "pin": fields[1],
                          "net": fields[2].replace("\\", ""), "meaning": fields[3]})
-    if not rows:
-        raise ValueError(f"{path} lists no connection")
+
+    # Require the column header, as an empty list is valid and a truncated file must not pass for one
+    if not header:
+        raise ValueError(f"{path} has no column header line '{USED_HEADER}'")
     return rows
 
 
@@ -145,7 +155,7 @@ def main():
         components, nets = read_def(args.def_file)
         plan = read_plan(args.plan)
         synthesized = read_netlist_cells(args.synth)
-        changes = read_used(args.used) if args.used else []
+        changes = read_used(args.used) if args.used else None
     except (OSError, ValueError, KeyError, AttributeError) as error:
         print(f"FAIL  {error}")
         print("Spare cells: FAIL")
@@ -158,14 +168,14 @@ def main():
             pin_net[(inst, pin)] = net
 
     # Listed connections of a metal change in the layout
-    listed = {(row["instance"], row["pin"]): row["net"] for row in changes}
-    if changes:
+    listed = {(row["instance"], row["pin"]): row["net"] for row in changes or []}
+    if changes is not None:
         misplaced = [f"{instance}/{pin} on {pin_net.get((instance, pin), 'no net')}, {net} listed"
                      for (instance, pin), net in listed.items() if pin_net.get((instance, pin)) != net]
         check(not misplaced, f"{len(listed)} listed connections of {args.used} in the layout "
                              f"(not: {'; '.join(misplaced[:4])})")
         used_spares = sorted({instance for instance, _ in listed if SPARE.match(instance)})
-        print(f"{len(used_spares)} spare cells in use by the list: {' '.join(used_spares)}")
+        print(f"{len(used_spares)} spare cells in use by the list" + (f": {' '.join(used_spares)}" if used_spares else ""))
 
     # Every planned spare at its planned point, fixed, and no other spare
     spares = {name: comp for name, comp in components.items() if SPARE.match(name)}
@@ -183,6 +193,7 @@ def main():
     untied = []
     loaded = []
     unloaded = []
+    idle = []
     for name, comp in sorted(spares.items()):
         cluster = SPARE.match(name).group(1)
         master = masters.get(comp["master"])
@@ -194,14 +205,16 @@ def main():
                 continue
             net = pin_net.get((name, pin))
             others = [(inst, other) for inst, other in nets.get(net, []) if (inst, other) != (name, pin)]
+            drivers = [inst for inst, _ in others
+                       if components.get(inst, {}).get("master") in TIE_MASTERS
+                       and SPARE.match(inst) and SPARE.match(inst).group(1) == cluster]
             if (name, pin) in listed:
-                if info["direction"] != "INPUT" and not others:
+                if info["direction"] == "INPUT" and drivers:
+                    idle.append(f"{name}/{pin}")
+                elif info["direction"] != "INPUT" and not others:
                     unloaded.append(f"{name}/{pin}")
                 continue
             if info["direction"] == "INPUT":
-                drivers = [inst for inst, _ in others
-                           if components.get(inst, {}).get("master") in TIE_MASTERS
-                           and SPARE.match(inst) and SPARE.match(inst).group(1) == cluster]
                 if net is None or len(drivers) != 1:
                     untied.append(f"{name}/{pin}")
             elif comp["master"] in TIE_MASTERS:
@@ -212,7 +225,8 @@ def main():
                 loaded.append(f"{name}/{pin} -> {others[0][0]}")
     check(not untied, f"every spare input tied to its cluster's tie cell (untied: {' '.join(untied[:5])})")
     check(not loaded, f"no spare output loaded (loaded: {' '.join(loaded[:5])})")
-    if changes:
+    if changes is not None:
+        check(not idle, f"every listed spare input off its cluster's tie net (still tied: {' '.join(idle[:5])})")
         check(not unloaded, f"every listed spare output loaded (open: {' '.join(unloaded[:5])})")
 
     # Revision cells: a fixed tie-high and tie-low pair a bit, side by side, the bit on one of them
@@ -245,8 +259,9 @@ def main():
     print(f"metal revision wired as 0x{metal_value:02x}")
 
     # A bit that the list moves drives from the cell whose net it names. Every other
-    # bit stays on its tie-low cell, as the release 1.2 base is metal revision 0.
-    if changes:
+    # bit stays on its tie-low cell, as the base is metal revision 0, so an empty
+    # list expects 0x00.
+    if changes is not None:
         listed_nets = set(listed.values())
         expected_value = 0
         moved = []

@@ -180,40 +180,53 @@ targets_test: $(FINAL_SPEF)
 	echo "Bad inputs: 8 failed as expected, and the good cell case passed"
 
 # Spare and revision cells, against the plan that the placement stage wrote.
-# SPARE_USED names the pin connections of a metal change, whose spares are in use.
+# SPARE_USED names the pin connections of a metal change, whose spares are in
+# use. The base's list is empty, so its metal revision is 0.
 SPARE_PLAN ?= build/flow/results/asap7/attr_decoder/base/3_3_spares.tsv
 SPARE_DEF ?= $(FINAL_DEF)
 SPARE_SYNTH ?= build/synth/attr_decoder.v
-SPARE_USED ?=
-SPARE_USED_OPTION = $(if $(SPARE_USED),--used $(SPARE_USED))
+SPARE_USED ?= $(TARGETS_ROOT)/flow/spares_used.tsv
+SPARE_UNUSED ?= $(TARGETS_ROOT)/tests/cases/spares_used_bad.tsv
 CHECK_SPARES = $(PYTHON) $(TARGETS_ROOT)/scripts/check_spares.py
 spares:
-	@cd $(TARGETS_ROOT) && $(CHECK_SPARES) $(SPARE_DEF) --plan $(SPARE_PLAN) --synth $(SPARE_SYNTH) --lef $(TARGET_LEFS) $(SPARE_USED_OPTION)
+	@cd $(TARGETS_ROOT) && $(CHECK_SPARES) $(SPARE_DEF) --plan $(SPARE_PLAN) --synth $(SPARE_SYNTH) --lef $(TARGET_LEFS) --used $(SPARE_USED)
 
 # The spare check must fail on a moved spare, an untied input, a loaded output, a
-# revision bit driven from both cells and one that reaches no read logic. With a
-# metal change it must also fail on one more spare in use than the list names, a
-# list that leaves out a used spare and one that leaves out the revision change.
+# revision bit driven from both cells or reaching no read logic, a spare gate or
+# a revision bit in use that the list does not name, a list that names a spare
+# still on its tie net and a list with a malformed row. Where the list uses spare
+# gates or moves revision bits, it must also fail on a list that leaves out a used
+# gate or the revision change.
 BAD_SPARES_DIR = $(TARGETS_DIR)/bad_spares
-SPARE_LAYOUT_CASES = moved untied loaded revision_both revision_unread $(if $(SPARE_USED),unlisted_gate)
-SPARE_LIST_CASES = $(if $(SPARE_USED),unlisted_spare unlisted_revision)
+SPARE_LAYOUT_CASES = moved untied loaded revision_both revision_unread unlisted_gate revision_moved
 spares_test:
 	@mkdir -p $(BAD_SPARES_DIR)
-	@cd $(TARGETS_ROOT) && $(PYTHON) scripts/spare_faults.py $(SPARE_DEF) --out $(BAD_SPARES_DIR) $(SPARE_USED_OPTION) && \
+	@cd $(TARGETS_ROOT) && $(PYTHON) scripts/spare_faults.py $(SPARE_DEF) --out $(BAD_SPARES_DIR) \
+	  --used $(SPARE_USED) --unused $(SPARE_UNUSED) && \
+	expect_fail() { \
+	  case $$1 in \
+	    moved) line="[0-9]* planned spare cells in place";; \
+	    untied|unlisted_gate|unlisted_spare) line="every spare input tied";; \
+	    loaded) line="no spare output loaded";; \
+	    revision_both) line="[0-9]* revision bits, each a fixed";; \
+	    revision_unread) line="every revision bit reaches";; \
+	    revision_moved|unlisted_revision) line="metal revision 0x[0-9a-f]*, 0x[0-9a-f]* expected from the list";; \
+	    unused_listed) line="every listed spare input off";; \
+	    malformed_list) line=".*: unparsed row";; \
+	    *) echo "FAIL: no expected result for $$1"; exit 1;; \
+	  esac; \
+	  echo "Expecting the spare check to fail on $$1"; \
+	  if $(CHECK_SPARES) $$2 --plan $(SPARE_PLAN) --synth $(SPARE_SYNTH) --lef $(TARGET_LEFS) --used $$3 \
+	      > $(BAD_SPARES_DIR)/$$1.log 2>&1; then \
+	    echo "FAIL: $$1 passed"; exit 1; \
+	  fi; \
+	  grep "^FAIL  $$line" $(BAD_SPARES_DIR)/$$1.log || { echo "FAIL: $$1 does not fail on '$$line'"; exit 1; }; \
+	}; \
+	used_cases=$$(cat $(BAD_SPARES_DIR)/used_cases.txt) && \
 	for case in $(SPARE_LAYOUT_CASES); do \
-	  echo "Expecting the spare check to fail on $$case"; \
-	  if $(CHECK_SPARES) $(BAD_SPARES_DIR)/$$case.def --plan $(SPARE_PLAN) --synth $(SPARE_SYNTH) --lef $(TARGET_LEFS) \
-	      $(SPARE_USED_OPTION) > $(BAD_SPARES_DIR)/$$case.log 2>&1; then \
-	    echo "FAIL: $$case passed"; exit 1; \
-	  fi; \
-	  grep '^FAIL' $(BAD_SPARES_DIR)/$$case.log; \
+	  expect_fail $$case $(BAD_SPARES_DIR)/$$case.def $(SPARE_USED); \
 	done && \
-	for case in $(SPARE_LIST_CASES); do \
-	  echo "Expecting the spare check to fail on $$case"; \
-	  if $(CHECK_SPARES) $(SPARE_DEF) --plan $(SPARE_PLAN) --synth $(SPARE_SYNTH) --lef $(TARGET_LEFS) \
-	      --used $(BAD_SPARES_DIR)/$$case.tsv > $(BAD_SPARES_DIR)/$$case.log 2>&1; then \
-	    echo "FAIL: $$case passed"; exit 1; \
-	  fi; \
-	  grep '^FAIL' $(BAD_SPARES_DIR)/$$case.log; \
-	done
-	@echo "Bad spare layouts: $(words $(SPARE_LAYOUT_CASES) $(SPARE_LIST_CASES)) failed as expected"
+	for case in unused_listed malformed_list $$used_cases; do \
+	  expect_fail $$case $(SPARE_DEF) $(BAD_SPARES_DIR)/$$case.tsv; \
+	done && \
+	echo "Bad spare layouts and lists: $$(echo $(SPARE_LAYOUT_CASES) unused_listed malformed_list $$used_cases | wc -w) failed as expected"

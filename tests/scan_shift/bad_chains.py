@@ -41,18 +41,35 @@ def wrong_group(data):
     return f"{moved} moved from chain 4 (group 1) to chain 0 (group 0)"
 
 
-def read_list(path):
+def read_list(path, case):
+    if not path:
+        raise SystemExit(f"FAIL: {case} needs a list")
     with open(path) as handle:
         lines = handle.readlines()
     rows = [line for line in lines if line.strip() and not line.startswith("#")]
     flops = sorted({line.split("\t")[0] for line in rows if SPARE_FLOP.match(line.split("\t")[0])})
+    return lines, rows, flops
+
+
+def used_flops(used, case):
+    _, _, flops = read_list(used, case)
     if not flops:
-        raise SystemExit(f"FAIL: {path} uses no spare flop")
-    return lines, flops
+        raise SystemExit(f"FAIL: {used} uses no spare flop")
+    return flops
 
 
-def used_left_out(data, used):
-    _, flops = read_list(used)
+def unused_flop(used, unused, case):
+    """Take the spare flop of the unused rows, which the list must not use."""
+    _, _, flops = read_list(unused, case)
+    if len(flops) != 1:
+        raise SystemExit(f"FAIL: {unused} names {len(flops)} spare flops, one expected")
+    if flops[0] in read_list(used, case)[2]:
+        raise SystemExit(f"FAIL: {used} already uses {flops[0]}")
+    return flops[0]
+
+
+def used_left_out(data, used, unused):
+    flops = used_flops(used, "used_left_out")
     removed = []
     for chain in data["chains"]:
         kept = [flop for flop in chain["flops"] if flop not in flops]
@@ -64,24 +81,49 @@ def used_left_out(data, used):
     return f"{' '.join(flops)} left out of {', '.join(removed)}"
 
 
+def unlisted_flop(data, used, unused):
+    flop = unused_flop(used, unused, "unlisted_flop")
+    if any(flop in chain["flops"] for chain in data["chains"]):
+        raise SystemExit(f"FAIL: {flop} is in a chain already")
+    flops = data["chains"][0]["flops"]
+    middle = len(flops) // 2
+    flops.insert(middle, flop)
+    return f"{flop} planted in chain 0 at position {middle}"
+
+
 CASES = {"swapped": swapped, "meta_end": meta_end, "short_chain": short_chain, "wrong_group": wrong_group,
-         "used_left_out": used_left_out}
-USED_CASES = {"used_left_out"}
+         "used_left_out": used_left_out, "unlisted_flop": unlisted_flop}
+USED_CASES = {"used_left_out", "unlisted_flop"}
 
 
-def write_unlisted_flop(used, path):
-    """Write a copy of the connection list without its spare flops."""
-    lines, flops = read_list(used)
+def list_left_out(used, unused, path):
+    """Write a copy of the list without its spare flops."""
+    flops = used_flops(used, "list_left_out")
+    lines, _, _ = read_list(used, "list_left_out")
     with open(path, "w") as handle:
         handle.writelines(line for line in lines if line.split("\t")[0] not in flops)
     return f"the list without {' '.join(flops)}"
 
 
+def unused_listed(used, unused, path):
+    """Write a copy of the list with the rows of a spare flop that no change connects."""
+    flop = unused_flop(used, unused, "unused_listed")
+    lines, _, _ = read_list(used, "unused_listed")
+    _, rows, _ = read_list(unused, "unused_listed")
+    with open(path, "w") as handle:
+        handle.writelines(lines + rows)
+    return f"the list with {len(rows)} row{'s' if len(rows) != 1 else ''} of the unused {flop}"
+
+
+LIST_CASES = {"list_left_out": list_left_out, "unused_listed": unused_listed}
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Write faulty copies of a chain definition.")
+    parser = argparse.ArgumentParser(description="Write faulty copies of a chain definition or a used-spare list.")
     parser.add_argument("chains", help="chain definition (JSON)")
     parser.add_argument("--out", required=True, help="folder for the copies")
-    parser.add_argument("--used", help="pin connections of a metal change, for the cases of its spare flops")
+    parser.add_argument("--used", help="pin connections of a metal change, for the cases of spare flops")
+    parser.add_argument("--unused", help="list rows of a spare flop that no change connects")
     parser.add_argument("cases", nargs="*", default=sorted(set(CASES) - USED_CASES))
     args = parser.parse_intermixed_args()
 
@@ -90,17 +132,19 @@ def main():
     original["chains"].sort(key=lambda chain: chain["chain"])
     os.makedirs(args.out, exist_ok=True)
     for case in args.cases:
-        if case == "unlisted_flop":
-            if not args.used:
-                raise SystemExit("FAIL: unlisted_flop needs --used")
-            description = write_unlisted_flop(args.used, os.path.join(args.out, "unlisted_flop.tsv"))
+        if case not in CASES and case not in LIST_CASES:
+            raise SystemExit(f"FAIL: no case {case}")
+
+        # Write a bad list
+        if case in LIST_CASES:
+            description = LIST_CASES[case](args.used, args.unused, os.path.join(args.out, f"{case}.tsv"))
             print(f"{case}: {description}")
             continue
+
+        # Write a bad chain definition
         data = copy.deepcopy(original)
         if case in USED_CASES:
-            if not args.used:
-                raise SystemExit(f"FAIL: {case} needs --used")
-            description = CASES[case](data, args.used)
+            description = CASES[case](data, args.used, args.unused)
         else:
             description = CASES[case](data)
         with open(os.path.join(args.out, f"{case}.json"), "w") as handle:
