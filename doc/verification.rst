@@ -234,6 +234,34 @@ slow-corner Liberty functions, because the kit's Verilog flop models race
 in Verilator behind an extra gating level. Hold in shift is left to
 timing analysis.
 
+The checks of the layout read the used spares from ``flow/spares_used.tsv``
+(``SPARE_USED``), one pin connection a row (instance, pin, net and meaning,
+separated by tabs) under a column header line. Base revision 2 uses no spare,
+so the list holds only its title and header. The chain check and the shift
+simulation then expect every spare flop outside the chains, and the spare
+check expects every spare input on its cluster's tie net, no spare output
+loaded and metal revision 0x00. A list without the header line, or with a
+row that is not four tab-separated fields, fails all three. For a metal fix,
+you add its connections to the list. Each listed spare flop is then expected
+in its chain, each listed spare input off its tie net and each listed output
+loaded, and a revision bit that the list moves to its tie-high cell sets that
+bit of the expected revision.
+
+``make spares_test`` fails on an unlisted spare gate input moved onto a logic
+net (``unlisted_gate``), an unlisted revision bit moved to its tie-high cell
+(``revision_moved``), a list that names a spare pin still on its tie net
+(``unused_listed``, with ``tests/cases/spares_used_bad.tsv``) and a malformed
+list (``malformed_list``), beside the layout cases of release 1.2.
+``make scan_check_test`` and ``make scan_sim_test`` fail on
+``spare_c000_flop`` planted in chain 0 without a list row (``unlisted_flop``),
+and on a list that names that flop while it is in no chain
+(``unused_listed``) or planted in chain 0 (``unused_in_chain``). These cases
+run on the placed chains, which give the same expectations while the list
+names no spare flop. A list that uses a spare flop moves them to the routed
+chains and adds the cases that leave the flop out of the chains or out of the
+list. All of these failed as expected on the base revision 2 layout (commit
+``0b0ae31``), and with release 1.3's list on the metal revision 1 layout.
+
 Start-error interrupt
 ---------------------
 
