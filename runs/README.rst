@@ -109,3 +109,13 @@ without the macros (11,236 um2).
      - 0
      - 7,290
      - ``run09_release_1_3.rst``
+   * - 10
+     - ac68357, 197c05d
+     - Base revision 2: routed, ECO, working-build sign-off of the 8533 grade (record figures not yet renewed)
+     - +13.6 (8533)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 7,381
+     - ``run10_base_revision_2.rst``
