@@ -259,8 +259,10 @@ and on a list that names that flop while it is in no chain
 run on the placed chains, which give the same expectations while the list
 names no spare flop. A list that uses a spare flop moves them to the routed
 chains and adds the cases that leave the flop out of the chains or out of the
-list. All of these failed as expected on the base revision 2 layout (commit
-``0b0ae31``), and with release 1.3's list on the metal revision 1 layout.
+list. All of these failed as expected with the scripts of commit
+``0b0ae31`` on the first layout of base revision 2 (before the chain-end
+change of ``ac68357``), and with release 1.3's list on the metal revision 1
+layout.
 
 Start-error interrupt
 ---------------------

@@ -85,6 +85,7 @@ SLVT share                          7.39%                         7.53% (3,617)
 Hold buffers                        1.68% of cell area            2.42% (2,797, 178.8 um2)
 Dense power, 8533 grade             41.5 mW                       41.7 mW
 Static drop, dense, 8533 grade      1.01%                         1.18% (7.44 mV)
+Shift power, static drop            3.66 mW, 0.10%                3.69 mW, 0.11% (0.68 mV)
 Wire length                         368,690 um                    381,580 um
 Spare clusters                      82                            84, none in use
 =================================== ============================= =============================
@@ -96,10 +97,12 @@ utilization allowance is 0.345% rather than the 0.337% of release 1.2.
 What was not run
 ----------------
 
-* The 8000 grade's sign-off, the shift variant's IR of both grades and the
-  8000 grade's own checks. The 8533 grade's own checks were run beside the
-  shift variant; targets, spares, hold margin, chain check and shift
-  simulation passed, as listed above.
+* The 8000 grade's sign-off, its shift variant and its own checks. The 8533
+  grade's shift variant passed ``power`` and ``ir``. Its own checks ran
+  beside it at commit ``197c05d``, before the used-spare list's bad-input
+  cases of ``0b0ae31``. Targets, spares, hold margin, chain check, shift
+  simulation and the four-state reset runs passed, and their bad-input
+  tests failed as expected.
 * The release run, ``make views``, ``make views_readback`` and ``make
   reports`` on the new layout.
 * The worst setup and hold through ``error_enable_q``, ``irq_level_q`` and

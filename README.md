@@ -52,7 +52,8 @@ own checks. The 8000 grade has not been run on this layout.
 | Outline | fixed at RTL freeze, 53% utilization | die 35,912 um2; 54.781% final (54.845% allowed: 54.5% and the spare and revision cells' 0.345%) | sign-off `goals`, `make targets` |
 | DRC, LVS | clean | `drc` and `lvs` pass | sign-off |
 | Static IR drop, dense func | 2.4% per rail at the workload (3% at 1.25x) | 1.18% (7.44 mV) | sign-off `ir` |
-| Power, dense func | estimate | 41.7 mW | sign-off `power` |
+| Static IR drop, random-data shift | the same | 0.11% (0.68 mV) | sign-off `ir`, shift variant |
+| Power, dense func and shift | estimate | 41.7 mW and 3.69 mW | sign-off `power` |
 | SLVT share | at most 28% of cells | 7.53% (3,617) | `make targets` |
 | Clock skew | 80 ps, core and each shift group | 42.3 ps core; groups 44.5, 22.5, 32.0, 21.0 ps (SS) | `make targets` |
 | Hold buffers | under 8% of cell area | 2.42% (2,797 buffers, 178.8 um2) | `make targets` |
