@@ -100,9 +100,11 @@ What was not run
 * The 8000 grade's sign-off, its shift variant and its own checks. The 8533
   grade's shift variant passed ``power`` and ``ir``. Its own checks ran
   beside it at commit ``197c05d``, before the used-spare list's bad-input
-  cases of ``0b0ae31``. Targets, spares, hold margin, chain check, shift
-  simulation and the four-state reset runs passed, and their bad-input
-  tests failed as expected.
+  cases of ``0b0ae31``. Every one passed (``make -k own_checks`` exit 0):
+  targets, spares, hold margin, chain check, shift simulation, the twelve
+  runs in four states on the RTL, the four-state netlist runs of the
+  register file on the final netlist, the four-state reset runs and
+  equivalence, and each bad-input test failed as expected.
 * The release run, ``make views``, ``make views_readback`` and ``make
   reports`` on the new layout.
 * The worst setup and hold through ``error_enable_q``, ``irq_level_q`` and
