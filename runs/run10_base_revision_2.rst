@@ -53,8 +53,11 @@ excepted endpoints against the 120 recorded for release 1.2::
    FAIL  record       19 of 20 items passed, 0 s
    fail excepted_endpoints: 116, recorded as 120 (within 0.02)
 
-``runs/signoff.csv`` must be renewed by ``--record`` runs of both grades
-before the release run.
+A ``--record`` run of its own (``--only
+size,placement,slack,power,routing,exceptions``) renewed the 8533 grade's
+figures in ``runs/signoff.csv``, whose rows of the metal revision 1 levels
+were dropped. The 8000 grade's figures must be renewed the same way before
+the release run.
 
 Results
 -------

@@ -21,53 +21,17 @@ attr_decoder_8533-dense,bench_chain_point_cycles,4
 attr_decoder_8533-dense,bench_lanes,8
 attr_decoder_8533-dense,bench_point_cycles,4
 attr_decoder_8533-dense,bench_slice_cycles,11328
-attr_decoder_8533-dense,cell_area_um2,7284.17
+attr_decoder_8533-dense,cell_area_um2,7381.3
 attr_decoder_8533-dense,core_area_um2,34281.7
 attr_decoder_8533-dense,die_area_um2,35912.3
-attr_decoder_8533-dense,excepted_endpoints,120
+attr_decoder_8533-dense,excepted_endpoints,116
 attr_decoder_8533-dense,exceptions,17
-attr_decoder_8533-dense,hold_slack_ns,0.01006
+attr_decoder_8533-dense,hold_slack_ns,0.009795
 attr_decoder_8533-dense,max_delays_ns,0.9375
 attr_decoder_8533-dense,period_ns,0.9375
-attr_decoder_8533-dense,power_mw,41.6824
+attr_decoder_8533-dense,power_mw,41.7134
 attr_decoder_8533-dense,rate_margin_cycles,0
-attr_decoder_8533-dense,setup_slack_ns,0.015518
-attr_decoder_8533-dense,synth_cells,40092
+attr_decoder_8533-dense,setup_slack_ns,0.013554
+attr_decoder_8533-dense,synth_cells,40125
 attr_decoder_8533-dense,timed_endpoints,56481
-attr_decoder_8533-dense,wire_length_um,375852
-attr_decoder_eco1-dense,bench_chain_point_cycles,4
-attr_decoder_eco1-dense,bench_lanes,8
-attr_decoder_eco1-dense,bench_point_cycles,4
-attr_decoder_eco1-dense,bench_slice_cycles,11328
-attr_decoder_eco1-dense,cell_area_um2,7289.93
-attr_decoder_eco1-dense,core_area_um2,34281.7
-attr_decoder_eco1-dense,die_area_um2,35912.3
-attr_decoder_eco1-dense,excepted_endpoints,120
-attr_decoder_eco1-dense,exceptions,17
-attr_decoder_eco1-dense,hold_slack_ns,0.009949
-attr_decoder_eco1-dense,max_delays_ns,1
-attr_decoder_eco1-dense,period_ns,1
-attr_decoder_eco1-dense,power_mw,38.9134
-attr_decoder_eco1-dense,rate_margin_cycles,0
-attr_decoder_eco1-dense,setup_slack_ns,0.075676
-attr_decoder_eco1-dense,synth_cells,40269
-attr_decoder_eco1-dense,timed_endpoints,56487
-attr_decoder_eco1-dense,wire_length_um,369004
-attr_decoder_eco1_8533-dense,bench_chain_point_cycles,4
-attr_decoder_eco1_8533-dense,bench_lanes,8
-attr_decoder_eco1_8533-dense,bench_point_cycles,4
-attr_decoder_eco1_8533-dense,bench_slice_cycles,11328
-attr_decoder_eco1_8533-dense,cell_area_um2,7289.93
-attr_decoder_eco1_8533-dense,core_area_um2,34281.7
-attr_decoder_eco1_8533-dense,die_area_um2,35912.3
-attr_decoder_eco1_8533-dense,excepted_endpoints,120
-attr_decoder_eco1_8533-dense,exceptions,17
-attr_decoder_eco1_8533-dense,hold_slack_ns,0.009949
-attr_decoder_eco1_8533-dense,max_delays_ns,0.9375
-attr_decoder_eco1_8533-dense,period_ns,0.9375
-attr_decoder_eco1_8533-dense,power_mw,41.4615
-attr_decoder_eco1_8533-dense,rate_margin_cycles,0
-attr_decoder_eco1_8533-dense,setup_slack_ns,0.013176
-attr_decoder_eco1_8533-dense,synth_cells,40269
-attr_decoder_eco1_8533-dense,timed_endpoints,56487
-attr_decoder_eco1_8533-dense,wire_length_um,369004
+attr_decoder_8533-dense,wire_length_um,381580

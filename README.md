@@ -74,8 +74,10 @@ commit's README and `runs/run09_release_1_3.rst`.
 
 Still open:
 
-* Release 2.0 is not signed off: `runs/signoff.csv` must be renewed by
-  `--record` runs of both grades, then both grades need their release run
+* Release 2.0 is not signed off: the 8533 grade's figures in
+  `runs/signoff.csv` were renewed by a `--record` run of their own (size,
+  placement, slack, power, routing, exceptions), the 8000 grade's are not,
+  and both grades need their release run
   from a clean checkout, with the shift variant, every own check, `make
   views`, `make views_readback` and `make reports`.
 * The worst paths through the new registers (`error_enable_q`,
