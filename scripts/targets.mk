@@ -33,7 +33,7 @@ SKEW_RUN = PLATFORM_DIR=$(TARGETS_PLATFORM) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) SKEW_
 # The skew run prints many library notes, so only its figures are shown.
 SKEW_LINES = -e 'sinks' -e 'first ' -e 'FAIL' -e 'PASS' -e 'shifts with' -e 'outside the groups'
 
-.PHONY: signoff_inputs macro_libs bumps bumps_check bumps_update signoff_validate targets targets_test setup_classes leakage hold_margin spares spares_test
+.PHONY: signoff_inputs macro_libs bumps bumps_check bumps_update signoff_validate targets targets_test setup_classes leakage hold_margin register_paths spares spares_test
 
 # Macro Liberty without power groups, read by sign-off
 KIT_MACRO_LIBS = $(TARGETS_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(TARGETS_PLATFORM)/lib/NLDM/fakeram_256x64.lib
@@ -110,6 +110,26 @@ hold_margin:
 	done; \
 	if [ $$status -ne 0 ]; then echo "Hold margin: FAIL"; exit 1; fi; \
 	echo "Hold margin: PASS"
+
+# Worst setup at SS and hold at FF into and out of the start-error interrupt's
+# registers, in every mode
+REGISTER_PATHS = u_reg_file.error_enable_q* u_reg_file.irq_level_q* u_reg_file.read_data_q?1?$$*
+REGISTER_PATHS_RUN = PLATFORM_DIR=$(TARGETS_PLATFORM) PATHS_GRADE=$(GRADE) PATHS_REGISTERS='$(REGISTER_PATHS)' $(PNR_RUN) \
+  $(TARGETS_ROOT)/scripts/register_paths.tcl
+register_paths:
+	@mkdir -p $(TARGETS_DIR)
+	@cd $(TARGETS_ROOT) && status=0; \
+	for mode in $(HOLD_MODES); do \
+	  for corner in SS FF; do \
+	    log=$(TARGETS_DIR)/register_paths_$(GRADE)_$${mode}_$$corner.log; \
+	    PATHS_DEF=$(FINAL_DEF) PATHS_PARASITICS=$(HOLD_SIGNOFF)/parasitics/$$corner.spef PATHS_MODE=$$mode \
+	      PATHS_CORNER=$$corner $(REGISTER_PATHS_RUN) > $$log 2>&1 || status=1; \
+	    grep -e '^func' -e '^shift' -e '^capture' -e '^Worst' -e '^FAIL' $$log \
+	      || { echo "FAIL: no result in $$log"; status=1; }; \
+	  done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "Register paths: FAIL"; exit 1; fi; \
+	echo "Register paths: PASS"
 
 # Leakage that the threshold mix adds at SS, against the same cells at RVT
 LEAKAGE_RUN = PLATFORM_DIR=$(TARGETS_PLATFORM) LEAKAGE_MACRO_LIBS="$(MACRO_LIBS)" $(PNR_RUN) \
