@@ -206,6 +206,12 @@ Hold at FF, every mode       ``make hold_margin GRADE=...``: the worst hold
                              the fast corner's wires that the grade's
                              sign-off run extracted, which must not be
                              negative
+Interrupt registers          ``make register_paths GRADE=...``: the worst
+                             setup at SS and hold at FF into and out of
+                             ``error_enable_q``, ``irq_level_q`` and
+                             ``read_data_q[1]`` in every mode, on the
+                             sign-off run's wires, which must not be
+                             negative. A name that matches no cell fails it
 View read-back               ``make views_readback``: each port's setup and
                              hold slack of both grades' functional views in a
                              one-instance wrapper against flat timing, within
