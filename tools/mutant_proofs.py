@@ -6,13 +6,16 @@ import json
 import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 JOBS = os.path.join(ROOT, "tests", "mutant_proofs", "survivors.json")
-PREFIXES = {"search": "dut.u_search.", "fetch": "dut.u_search.u_fetch.", "nearest": "dut.u_search.u_nearest."}
+PREFIXES = {"search": "dut.u_search.", "fetch": "dut.u_search.u_fetch.", "nearest": "dut.u_search.u_nearest.",
+            "weight": "dut.u_search.u_weight.", "predictor": "dut.u_predictor.", "registers": "dut.u_reg_file.",
+            "lod": "dut.u_lod_builder.", "output": "dut.u_out_skid."}
 
 # Cells and macros without a model here, and the register port on its own clock,
 # become boxes whose outputs are free inputs shared by both copies.
@@ -82,12 +85,23 @@ def note(message):
     print(message, flush=True)
 
 
+# Every step has a time limit, the solvers the proof budget and the others the
+# step limit. A step that runs out gives None, which no caller takes as a pass.
+STEP_LIMIT = [300]
+
+
 def run(command, cwd, log, timeout=None):
+    limit = timeout or STEP_LIMIT[0]
     with open(os.path.join(cwd, log), "w") as handle:
+        process = subprocess.Popen(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT,
+                                   start_new_session=True)
         try:
-            return subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT,
-                                  timeout=timeout).returncode
+            return process.wait(timeout=limit)
         except subprocess.TimeoutExpired:
+            # Stop the whole group, because yosys and eqcheck start solvers of their own.
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            note("  %s: stopped after %d s (see %s)" % (command[0], limit, log))
             return None
 
 
@@ -109,11 +123,11 @@ def selection(name):
 def elaborate(job, work, copy, files):
     sources = " ".join("%s/%s" % (copy, os.path.basename(f)) for f in files)
     read = "read_slang --keep-hierarchy --ignore-assertions --top proof_top boxes.sv %s proof_top.sv" % sources
-    listing = subprocess.run(["yosys", "-p", read + "; hierarchy -top proof_top; ls"], cwd=work,
-                             capture_output=True, text=True)
-    modules = [line.strip() for line in listing.stdout.splitlines()
-               if re.fullmatch(r"\s+[A-Za-z_0-9]+\$proof_top\.\S+", line)]
-    if listing.returncode != 0 or not modules:
+    if run(["yosys", "-p", read + "; hierarchy -top proof_top; ls"], work, copy + "_modules.log") != 0:
+        return None
+    modules = [line.strip() for line in open(os.path.join(work, copy + "_modules.log"))
+               if re.fullmatch(r"\s+[A-Za-z_0-9]+\$proof_top\.\S+", line.rstrip("\n"))]
+    if not modules:
         return None
 
     # A unit's lemma takes that instance alone, as the design elaborates it.
@@ -174,8 +188,9 @@ def ports(path, module):
 
 
 # Miter of both copies: box outputs shared (some only under a condition), box
-# inputs and ports compared (some only under a condition), plus the relation
-def miter(job, work, with_relation):
+# inputs and ports compared (some only under a condition), plus the relation.
+# A single copy checks the relation alone.
+def miter(job, work, with_relation, single=False, outputs_only=False):
     def expand(text):
         text = prefixed(text)
         text = re.sub(r"G\(([^)]*)\)", lambda m: escape("g_" + m.group(1)), text)
@@ -193,13 +208,28 @@ def miter(job, work, with_relation):
     relation = job.get("relation", {}) if with_relation else {}
     skip = set(prefixed(name) for name in relation.get("skip", []))
 
+    # A misspelt register would become a free wire, so every name must be a port.
+    suffix = "_registers" if with_relation else ""
+    known = ports(os.path.join(work, "gold%s.il" % suffix), "gold")
+    named = re.findall(r"\b[GH]\(([^)]*)\)", prefixed(" ".join(relation.get("define", []) + relation.get("assert", [])
+                                                         + job.get("assume", []))))
+    missing = sorted(set(name for name in named if name not in known))
+    if missing:
+        note("  no such registers or ports: %s" % ", ".join(missing))
+        return False
+
+    # A trace of a changed output alone still reads the registers that the assumptions name.
+    plain = ports(os.path.join(work, "gold.il"), "gold") if outputs_only else known
     wires = []
     gold = []
     gate = []
     checks = []
-    suffix = "_registers" if with_relation else ""
-    for name, (direction, width) in sorted(ports(os.path.join(work, "gold%s.il" % suffix), "gold").items()):
+    for name, (direction, width) in sorted(known.items()):
         bits = "[%d:0] " % (width - 1) if width > 1 else ""
+        if single:
+            wires.append("  wire %s%s;" % (bits, escape("g_" + name)))
+            gold.append("    .%s(%s)" % (escape(name), escape("g_" + name)))
+            continue
         if direction == "input":
             wires.append("  wire %s%s;" % (bits, escape("s_" + name)))
             wires.append("  wire %s%s = %s;" % (bits, escape("g_" + name), escape("s_" + name)))
@@ -217,28 +247,44 @@ def miter(job, work, with_relation):
             wires.append("  wire %s%s;" % (bits, escape("h_" + name)))
             gold.append("    .%s(%s)" % (escape(name), escape("g_" + name)))
             gate.append("    .%s(%s)" % (escape(name), escape("h_" + name)))
-            if name in skip:
+            if name in skip or name not in plain:
                 continue
             differ = "(%s != %s)" % (escape("g_" + name), escape("h_" + name))
             if name in compare_when:
                 differ = "(%s && %s)" % (compare_when[name], differ)
             checks.append(differ)
     wires += ["  " + expand(text) for text in relation.get("define", [])]
-    checks += ["!(%s)" % expand(text) for text in relation.get("assert", [])]
+    if not outputs_only:
+        checks += ["!(%s)" % expand(text) for text in relation.get("assert", [])]
+
+    # An assumption that failed once, in this cycle or before, masks the trigger.
+    assumed = [expand(text) for text in job.get("assume", [])]
+    if assumed:
+        wires.append("  wire assume_clock;")
+        wires.append("  wire assume_now = %s;" % " &&\n    ".join("(%s)" % text for text in assumed))
+        wires.append("  reg assume_broken = 1'b0;")
+        wires.append("  always @(posedge assume_clock) assume_broken <= assume_broken || !assume_now;")
 
     lines = ["module miter_top (output trigger);"] + wires
     lines.append("  gold u_gold (\n%s\n  );" % ",\n".join(gold))
-    lines.append("  gate u_gate (\n%s\n  );" % ",\n".join(gate))
-    lines.append("  assign trigger = %s;" % " ||\n    ".join(checks))
+    if not single:
+        lines.append("  gate u_gate (\n%s\n  );" % ",\n".join(gate))
+    if assumed:
+        lines.append("  assign trigger = assume_now && !assume_broken && (%s);" % " ||\n    ".join(checks))
+    else:
+        lines.append("  assign trigger = %s;" % " ||\n    ".join(checks))
     lines.append("endmodule")
     with open(os.path.join(work, "miter_top.v"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
     # Undriven miter inputs become free values before any optimization reads them.
+    reads = "read_rtlil gold%s.il\n" % suffix
+    if not single:
+        reads += "read_rtlil -overwrite gate%s.il\n" % suffix
     with open(os.path.join(work, "miter.ys"), "w") as handle:
-        handle.write("read_rtlil gold%s.il\nread_rtlil -overwrite gate%s.il\nread_verilog -sv miter_top.v\n"
-                     "hierarchy -top miter_top\nflatten\nsetundef -anyseq -undriven\nmemory\nopt -fast\n"
-                     "formalff -clk2ff\nsetundef -init -zero\nopt_clean\nwrite_rtlil miter.il\n" % (suffix, suffix))
+        handle.write(reads + "read_verilog -sv miter_top.v\n"
+                     "hierarchy -top miter_top\nproc\nflatten\nsetundef -anyseq -undriven\nmemory\nopt -fast\n"
+                     "formalff -clk2ff\nsetundef -init -zero\nopt_clean\nwrite_rtlil miter.il\n")
     return run(["yosys", "-q", "-s", "miter.ys"], work, "miter.log") == 0
 
 
@@ -315,34 +361,91 @@ def undefined_miter(job, work, with_relation):
     return run(["yosys", "-q", "-s", "miter.ys"], work, "miter.log") == 0
 
 
-# Proof by one-step induction from a start of zeros
-def induction(work, timeout):
+# Proof by induction from a start of zeros, one step unless the job asks for more
+def induction(work, timeout, steps=1):
     with open(os.path.join(work, "induction.ys"), "w") as handle:
-        handle.write("read_rtlil miter.il\nsat -tempinduct -prove trigger 0 -set-init-zero -maxsteps 1\n")
+        handle.write("read_rtlil miter.il\nsat -tempinduct -prove trigger 0 -set-init-zero -maxsteps %d\n" % steps)
     code = run(["yosys", "-q", "-l", "induction.log", "-s", "induction.ys"], work, "induction.out", timeout)
     if code is None:
         return "undecided", "no answer in %d s" % timeout
     text = open(os.path.join(work, "induction.log")).read()
-    if "Induction step proven: SUCCESS!" in text:
-        return "proved", "base case and induction step of length 1 proven"
-    if "Base case for induction length 1 proven." in text:
-        return "undecided", "the relation is not inductive in one step"
-    return "refuted", "the base case fails"
+    if code == 0 and "Induction step proven: SUCCESS!" in text:
+        return "proved", "base case and induction step of length %d proven" % steps
+    if "model found for base case: FAIL!" in text:
+        return "refuted", "the base case fails"
+    if code == 0 and "Base case for induction length %d proven." % steps in text:
+        return "undecided", "the relation is not inductive in %d steps" % steps
+    return "undecided", "no verdict (see induction.log)"
 
 
-# Search for a trace that shows a difference
-def trace(work, timeout, finding="outputs differ"):
+# Search for a trace that shows a difference, then replay it on the miter
+def trace(work, timeout, finding="outputs differ", frames=40):
+    # Map to AND gates with aigmap, because ABC's own mapping of two copies of
+    # the search ran for more than 8 minutes.
     with open(os.path.join(work, "trace.ys"), "w") as handle:
-        handle.write("read_rtlil miter.il\ntechmap\nopt -fast\nabc -g AND\nopt_clean\n"
-                     "write_aiger -zinit miter.aig\n")
+        handle.write("read_rtlil miter.il\ntechmap\nopt -fast\naigmap\nopt_clean\n"
+                     "write_aiger -zinit -ywmap miter.ywmap miter.aig\n")
     if run(["yosys", "-q", "-s", "trace.ys"], work, "trace.log") != 0:
         return "undecided", "no AIGER file"
-    code = run(["yosys-abc", "-c", "read_aiger miter.aig; bmc3 -F 40"], work, "bmc.log", timeout)
+
+    # Merge the registers that are equal in both copies before the search,
+    # because bmc3 alone stalled at cycle 12 on two copies of the search.
+    script = "read_aiger miter.aig; &get; &scorr; &put; print_stats; bmc3 -F %d -T %d; write_cex -a trace.aiw" % (
+        frames, timeout)
+    code = run(["yosys-abc", "-c", script], work, "bmc.log", timeout + 30)
     text = open(os.path.join(work, "bmc.log")).read()
     found = re.search(r"asserted in frame (\d+)", text)
-    if found:
-        return "refuted", "%s at cycle %s" % (finding, found.group(1))
-    return "undecided", "no difference within 40 cycles" if code is not None else "no answer in %d s" % timeout
+    if code is None or "Resource limit reached" in text:
+        return "undecided", "no trace in %d s" % timeout
+    if code != 0:
+        return "undecided", "the search failed (see bmc.log)"
+    if not found:
+        return "undecided", "none within %d cycles" % frames
+    cycle = int(found.group(1))
+    detail = replay(work, cycle)
+    if detail:
+        return "undecided", "the trace of cycle %d does not replay: %s" % (cycle, detail)
+    return "refuted", "%s at cycle %d, replayed on the miter" % (finding, cycle)
+
+
+# Replay a trace on the miter before any mapping, and check that the trigger
+# rises first at the cycle the search gave. Returns what went wrong, if anything.
+def replay(work, cycle):
+    # The trace holds the merged registers only, so restore the full start of zeros.
+    with open(os.path.join(work, "miter.aig"), "rb") as handle:
+        header = handle.readline().split()
+    inputs, latches = int(header[2]), int(header[3])
+    steps = [line.strip() for line in open(os.path.join(work, "trace.aiw"))
+             if line.strip() and not line.startswith("#")][1:]
+    if len(steps) != cycle + 1 or any(len(step) != inputs or set(step) - set("01") for step in steps):
+        return "%d steps of %d inputs expected in trace.aiw" % (cycle + 1, inputs)
+    with open(os.path.join(work, "replay.aiw"), "w") as handle:
+        handle.write("1\nb0\n%s\n%s\n.\n" % ("0" * latches, "\n".join(steps)))
+    if run(["yosys-witness", "aiw2yw", "replay.aiw", "miter.ywmap", "replay.yw"], work, "witness.log") != 0:
+        return "no witness (see witness.log)"
+    with open(os.path.join(work, "replay.ys"), "w") as handle:
+        handle.write("read_rtlil miter.il\nsim -r replay.yw -width 10 -vcd replay.vcd -q\n")
+    if run(["yosys", "-q", "-s", "replay.ys"], work, "replay.log") != 0:
+        return "no simulation (see replay.log)"
+
+    # First cycle with the trigger high. The simulator gives each cycle 10 time
+    # units, and a design with a clock input two samples in each.
+    code = None
+    stamp = 0
+    rises = []
+    for line in open(os.path.join(work, "replay.vcd")):
+        found = re.match(r"\$var \S+ 1 (\S+) trigger \$end", line)
+        if found:
+            code = found.group(1)
+        elif line.startswith("#"):
+            stamp = int(line[1:])
+        elif code and line.strip() in ("b1 " + code, "1" + code):
+            rises.append(stamp // 10)
+    if code is None:
+        return "no trigger in replay.vcd"
+    if not rises or rises[0] != cycle:
+        return "the trigger rises at %s" % ("cycle %d" % rises[0] if rises else "no cycle")
+    return None
 
 
 # Proof by the equivalence checker on fine-grained netlists of both copies
@@ -370,7 +473,7 @@ def checker(work, threads, budget):
     return "undecided", summary
 
 
-def prove(job, out, threads, budget):
+def prove(job, out, threads, budget, trace_budget):
     work = os.path.join(out, job["name"])
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
@@ -414,18 +517,29 @@ def prove(job, out, threads, budget):
         note("  %s: not proved with the relation (%s)" % (job["name"], detail))
         if not undefined_miter(job, work, False):
             return "error", "no property (see miter.log)"
-        return trace(work, budget, "a listed output is undefined under its condition")
+        return trace(work, trace_budget, "a listed output is undefined under its condition")
+    steps = job.get("steps", 1)
+    frames = job.get("frames", 40)
+    # A lemma on one copy: the relation must hold in every reachable state.
+    if job["engine"] == "invariant":
+        if not miter(job, work, True, single=True):
+            return "error", "no miter (see miter.log)"
+        outcome, detail = induction(work, budget, steps)
+        if job["expect"] == "proved" or outcome == "proved":
+            return outcome, detail
+        note("  %s: not proved (%s)" % (job["name"], detail))
+        return trace(work, trace_budget, "the relation fails", frames)
     # A control must also escape the survivor's relation before its trace is sought.
     if "relation" in job:
         if not miter(job, work, True):
             return "error", "no miter (see miter.log)"
-        outcome, detail = induction(work, budget)
+        outcome, detail = induction(work, budget, steps)
         if job["expect"] == "proved" or outcome == "proved":
             return outcome, detail
         note("  %s: not proved with the relation (%s)" % (job["name"], detail))
-    if not miter(job, work, False):
+    if not miter(job, work, "assume" in job, outputs_only=True):
         return "error", "no miter (see miter.log)"
-    return trace(work, budget)
+    return trace(work, trace_budget, frames=frames)
 
 
 def main():
@@ -434,7 +548,11 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "mutant_proofs"))
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=1200, help="seconds for each proof")
+    parser.add_argument("--trace-budget", type=int, default=300, help="seconds for each trace search")
+    parser.add_argument("--step-limit", type=int, default=300, help="seconds for each other step")
     arguments = parser.parse_args()
+    STEP_LIMIT[0] = arguments.step_limit
+    os.environ["YOSYS_MAX_THREADS"] = str(arguments.threads)
 
     jobs = json.load(open(JOBS))["jobs"]
     unknown = [name for name in arguments.names if name not in [job["name"] for job in jobs]]
@@ -446,14 +564,25 @@ def main():
     os.makedirs(out, exist_ok=True)
 
     failures = 0
+    outcomes = {}
+    begin = time.time()
     for job in selected:
         note("job %s: %s, expected %s" % (job["name"], job["survivor"], job["expect"]))
         start = time.time()
-        outcome, detail = prove(job, out, arguments.threads, arguments.budget)
+        outcome, detail = prove(job, out, arguments.threads, arguments.budget, arguments.trace_budget)
+        outcomes[job["name"]] = outcome
         verdict = "PASS" if outcome == job["expect"] else "FAIL"
         failures += verdict == "FAIL"
         note("%s: %s %s after %.0f s: %s" % (verdict, job["name"], outcome, time.time() - start, detail))
-    note("mutant proofs: %d of %d jobs as expected" % (len(selected) - failures, len(selected)))
+    note("mutant proofs: %d of %d jobs as expected in %.0f s" % (len(selected) - failures, len(selected),
+                                                                time.time() - begin))
+
+    # A proof counts only with its control refuted in the same run.
+    for job in selected:
+        control = outcomes.get(job["name"] + "_control", "not run")
+        if job["expect"] == "proved" and outcomes[job["name"]] == "proved" and control != "refuted":
+            note("FAIL: %s does not count, its control was %s" % (job["name"], control))
+            failures += 1
     return 1 if failures else 0
 
 
