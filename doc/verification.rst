@@ -92,7 +92,11 @@ mode. A box's outputs are free values, the same in both copies, and its
 inputs are compared, so a proof in a small scope holds for the whole block.
 Each proof has a control job, a change in the same place that does change a
 port, and the run passes only when every proof is proved and every control
-is refuted. The eight jobs take about six minutes.
+is refuted in the same run. A control's trace counts only after it has been
+replayed on the two copies and shows the difference at the cycle found.
+Every step has a time limit, and a step that runs out fails its job. The
+fourteen jobs took 1,517 s with three threads (``make mutant-proofs
+MUTANT_PROOF_THREADS=3``, tool of commit ``53c7856``).
 
 ================================= ======================================
 Job                               Claim
@@ -110,6 +114,26 @@ Job                               Claim
                                   ``in_valid`` is low, gives a defined tag
                                   and defined weights whenever
                                   ``out_valid`` is high
+``order_done_empty``              Induction of length 1 from a start of
+                                  zeros on one copy of the whole core,
+                                  with the memories and the register
+                                  port boxed: the fetch unit's pipeline
+                                  is empty whenever the LoD builder is in
+                                  its last ordering state
+``lane_valid_rule``               Induction on undefined values: a
+                                  distance lane alone, with its candidate
+                                  undefined while ``candidate_enable`` is
+                                  low, gives a defined distance and rank
+                                  whenever ``out_valid`` is high
+``fetch_history``                 Induction of length 1 over a relation
+                                  between the copies, neighbor search
+                                  without its lanes and weight unit,
+                                  assuming the claim of
+                                  ``order_done_empty``: history entries
+                                  whose valid bit is set are equal in
+                                  both copies, unless the slice's last
+                                  point has left the lane slot and no
+                                  rank is left to issue
 ``*_control``                     Refuted: the checker finds a
                                   difference, or the relation fails and
                                   a trace shows outputs that differ (or,
@@ -144,9 +168,16 @@ its own slot                                fewer than three neighbors, and a
                                             index 3 is not taken. At rank 0
                                             all weights are 0. A proof needs
                                             the rule that ordering ends only
-                                            with the search empty, so the
-                                            whole core, which no proof
-                                            decided.
+                                            with the search empty, and facts
+                                            on the search's records (a record
+                                            with fewer than three neighbors
+                                            has weight 2 equal to zero). A
+                                            relation on the predictor's side
+                                            that assumes those facts was
+                                            found inductive by ABC in 292 s,
+                                            but the facts have no proof and
+                                            no control was run, so no job
+                                            was kept.
 ``neighbor_search``: ``first_delay_q``      Proved (``search_first_delay``
 resets to 1                                 with ``weight_valid_rule``). The
                                             extra marker comes in the first
@@ -167,18 +198,16 @@ entry 3 instead of 1                        entry of index ``N``, which no
 ``color_store``: ``loop_half_q`` loads on   Proved (``color_store_loop_half``).
 every cycle but a loop start                ``half_q`` is steady from three
                                             cycles before a loop start.
-``fetch_unit``: history shifts on an        Argued. Empty slots occur only
-empty slot                                  before a slice's first point and
-                                            after its last, and the history
-                                            valid bits shift only with
-                                            points. A proof needs the same
-                                            rule on ordering as the first
-                                            survivor. ABC ``pdr``, given the
-                                            fetch unit's part of it (its
-                                            pipeline is empty at
-                                            ``order_done``) on the whole core
-                                            with the memories free, gave no
-                                            answer in 28 minutes.
+``fetch_unit``: history shifts on an        Proved (``fetch_history`` with
+empty slot                                  ``order_done_empty`` and
+                                            ``lane_valid_rule``). The
+                                            relation states that the issue,
+                                            group and lane slots and the
+                                            history hold one unbroken run of
+                                            points, so an empty lane slot
+                                            after a point of the slice comes
+                                            only once the slice has no point
+                                            left.
 =========================================== =================================
 
 The general draw passes at exactly its bar, so a new survivor under

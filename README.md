@@ -85,7 +85,7 @@ Still open:
 * CI passed on a clean clone of `0b0ae31` in 23 minutes beside a sign-off
   run; it has not been timed alone.
 * Sign-off's `rtl` check leaves some registers' next states to random runs,
-  and three of the six mutant survivors are argued, not proved
+  and two of the six mutant survivors are argued, not proved
   ([doc/verification.rst](doc/verification.rst)).
 * The views cannot match flat timing at every port; the causes known at
   release 1.3 are listed in `flow/readback_known.txt`.
@@ -102,7 +102,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make ci` | The test command: model tests, the view read-back comparison's bad-table test, then sign-off's lock, design, bench (twelve runs), coverage and mutants beside the flow through global placement with its checks (spare check, chain check and their bad-input tests), then equivalence and its fault test beside `signoff run --early` for both grades |
 | `make bench` | Every bench run in Verilator; `make bench-4state` in the four-state simulator; `make bench_4state_netlist` runs `revision`, `start_error` and `start_error_reset` on the layout's final netlist in four states |
 | `make new_line_mutants` | Eleven mutants of the start-error interrupt lines, each of which must fail a bench run (about 50 minutes); `make new_line_mutants_fault_test` shows that a comment-only change survives and fails the check |
-| `make mutant-proofs` | Proofs that three mutant survivors change no port, each with a control that must be refuted (about six minutes) |
+| `make mutant-proofs` | Proofs that four mutant survivors change no port, with lemmas, each with a control that must be refuted (about 25 minutes with three threads) |
 | `make cases` | Writes the bench's cases from the reference model |
 | `make layout` | Synthesis to the routed, ECO-checked GDS in `build/flow/final.gds` |
 | `make views` | Hand-off views: GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, scan chains |
