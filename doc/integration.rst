@@ -326,14 +326,14 @@ Known limits
   8533 grade's func setup at SS. Their figures are below.
 * The timing views give each port one lumped capacitance, the total of its
   net inside the block. Your driver sees the extracted RC network of that
-  net in the block's own timing, so through the views it is slower by up to
-  4.7 ps on the scan inputs with the longest nets, and every ``cfg_clk``
-  port moves by up to 2.6 ps through the driver on ``cfg_clk``
-  (``make views_readback``, listed in ``flow/readback_known.txt``).
-
-    On the views of release 1.2, ``scan_in[4]`` differs by 7.6 ps (setup) and
-  7.4 ps (hold) and ``scan_out[8]`` by 2.1 ps (hold) at SS, beyond those
-  bounds, with the cause not yet analysed.
+  net in the block's own timing. Through the views of release 2.0 the scan
+  inputs read setup worse and hold better than the block's own timing, by
+  up to 5 ps, and by up to 10.5 ps on the seven whose nets are 16 fF or more
+  (``scan_in[3]`` the most). Keep that much more hold margin on the scan
+  inputs at chip level. Every ``cfg_clk`` port moves by up to 3 ps through
+  the driver on ``cfg_clk``, and the outputs on ``clk`` read hold up to
+  2.5 ps better (``make views_readback``, bounds in
+  ``flow/readback_known.txt``).
 * ``rst_n`` is bounded by a max delay that ignores clock latency, and a
   Liberty setup arc cannot express that, so the views read ``rst_n`` about
   350 ps (SS) and 195 ps (FF) better than the block's own timing. Bound
@@ -348,9 +348,8 @@ Known limits
 Measured figures
 ----------------
 
-The figures below come from run 09, release 1.3 (metal revision 1 on the
-base layers of release 1.2), whose record is in
-``runs/run09_release_1_3.rst``. Both grades sign off the same layout, so the
+The figures below come from run 10, the release run of release 2.0 (base
+revision 2), whose record is in ``runs/run10_base_revision_2.rst``. Both grades sign off the same layout, so the
 figures that do not depend on the clock period are the same in both. The
 insertion delays are the ones that ``make reports`` takes from the sign-off
 runs: each flop clock pin's arrival, midway between its early and late
@@ -360,24 +359,24 @@ the 5% derates. The macros' clock pins are left out.
 =========================================== ======================== ======================== ==================
 Figure                                      LPDDR5X-8000 (1.0 ns)    LPDDR5X-8533 (0.9375 ns) Source
 =========================================== ======================== ======================== ==================
-Setup slack, func, SS                       +75.7 ps                 +13.2 ps                 Sign-off
-Setup slack, shift and capture, SS          +2.30 ns                 +2.30 ns                 Sign-off
-Hold slack, every mode, FF                  +9.9 ps                  +9.9 ps                  Sign-off,
+Setup slack, func, SS                       +76.1 ps                 +13.6 ps                 Sign-off
+Setup slack, shift and capture, SS          +2.39 ns                 +2.39 ns                 Sign-off
+Hold slack, every mode, FF                  +9.8 ps                  +9.8 ps                  Sign-off,
                                                                                               ``make hold_margin``
-Clock skew, worst group, SS                 31.9 ps of the 80 ps     31.9 ps                  ``make targets``
+Clock skew, worst group, SS                 44.5 ps of the 80 ps     44.5 ps                  ``make targets``
                                             allowed
-Static drop, dense slices in func           0.95% (5.96 mV)          1.01% (6.35 mV)          Sign-off, estimate
-Static drop, random-data shift              0.10% (0.65 mV)          0.10% (0.65 mV)          Sign-off, estimate
-Drop left for the chip, dense workload      9.16 mV (1.45%) at its   8.77 mV (1.39%) at its   Derived
-                                            power, 11.5 mV (1.82%)   power, 11.0 mV (1.74%)
+Static drop, dense slices in func           1.11% (6.98 mV)          1.18% (7.44 mV)          Sign-off, estimate
+Static drop, random-data shift              0.11% (0.68 mV)          0.11% (0.68 mV)          Sign-off, estimate
+Drop left for the chip, dense workload      8.14 mV (1.29%) at its   7.68 mV (1.22%) at its   Derived
+                                            power, 10.2 mV (1.62%)   power, 9.6 mV (1.52%)
                                             at 1.25 times            at 1.25 times
-Power, dense func                           38.9 mW                  41.5 mW                  Sign-off, estimate
-Power, random-data shift                    3.66 mW                  3.66 mW                  Sign-off, estimate
-Leakage added by the threshold mix, SS      0.196 mW                 0.196 mW                 ``make leakage``
+Power, dense func                           39.2 mW                  41.7 mW                  Sign-off, estimate
+Power, random-data shift                    3.69 mW                  3.69 mW                  Sign-off, estimate
+Leakage added by the threshold mix, SS      0.208 mW                 0.208 mW                 ``make leakage``
 Scan chain length                           542 to 548 flops         the same                 Chain check
 Test clock cycles for a full load           2,192 (10.96 us at       the same                 Derived
                                             200 MHz)
-``REVISION``                                0x0000_0101              the same                 Bench
+``REVISION``                                0x0000_0200              the same                 Bench
 =========================================== ======================== ======================== ==================
 
 The drop left for the chip is the budget (2.4% of 0.63 V at the
@@ -386,15 +385,15 @@ power. The shift power is averaged over the 300 shift cycles of the
 random-data workload alone. Release 1.1 gave 9.9 and 10.3 mW, averaged
 over a bench run that also decoded slices.
 
-Clock insertion delay from the clock port to the flop clock pins, run 09,
-the same in both grades, and within 0.1 ps of run 08:
+Clock insertion delay from the clock port to the flop clock pins, run 10,
+the same in both grades:
 
 ============ =============== ============= =================== ============= ===================
 Clock        Mode            Mean at SS    Range at SS         Mean at FF    Range at FF
 ============ =============== ============= =================== ============= ===================
-``clk``      func            391.1 ps      376.5 to 409.3 ps   208.6 ps      198.0 to 220.5 ps
-``cfg_clk``  func            254.7 ps      253.9 to 255.6 ps   148.6 ps      147.7 to 149.6 ps
-``test_clk`` shift, capture  426.7 ps      412.1 to 445.0 ps   225.3 ps      214.7 to 237.2 ps
+``clk``      func            390.4 ps      378.5 to 416.8 ps   209.7 ps      198.6 to 228.3 ps
+``cfg_clk``  func            258.4 ps      257.6 to 259.1 ps   145.4 ps      144.7 to 146.0 ps
+``test_clk`` shift, capture  424.0 ps      411.8 to 450.5 ps   225.7 ps      214.6 to 244.3 ps
 ============ =============== ============= =================== ============= ===================
 
 For ``rst_n``, the block's own timing at SS in the 8000 grade of run 07 gave 210 ps

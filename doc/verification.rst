@@ -95,8 +95,8 @@ port, and the run passes only when every proof is proved and every control
 is refuted in the same run. A control's trace counts only after it has been
 replayed on the two copies and shows the difference at the cycle found.
 Every step has a time limit, and a step that runs out fails its job. The
-fourteen jobs took 1,517 s with three threads (``make mutant-proofs
-MUTANT_PROOF_THREADS=3``, tool of commit ``53c7856``).
+fourteen jobs took 1,665 s with three threads (``make mutant-proofs
+MUTANT_PROOF_THREADS=3`` at commit ``1e2012b``), all as expected.
 
 ================================= ======================================
 Job                               Claim

@@ -110,9 +110,9 @@ without the macros (11,236 um2).
      - 7,290
      - ``run09_release_1_3.rst``
    * - 10
-     - ac68357, 197c05d
-     - Base revision 2: routed, ECO, working-build sign-off of the 8533 grade (record figures not yet renewed)
-     - +13.6 (8533)
+     - ac68357, b871c10, 1e2012b
+     - Base revision 2: routed, ECO, release sign-off of both grades from a clean checkout, views and read-back
+     - +13.6 (8533), +76.1 (8000)
      - 0
      - +9.8 (FF)
      - 0

@@ -1,15 +1,5 @@
 # fawn-attr: point cloud attribute decoder
 
-**Release 2.0** (base revision 2) takes the start-error interrupt of
-release 1.3 into the RTL: `REVISION` reads 0x0000_0200, and the layout is
-rebuilt on the unchanged outline, pins and pin order with every spare free
-again. It is not signed off yet. The 8533 grade's working-build sign-off
-(run 10) passed every check but `record`, whose figures must be renewed
-before the release run, and the 8000 grade and the release run have not
-been made. **Release 1.3** (metal revision 1 on base revision 1, commit
-`0817b5e`) remains the signed-off release. What remains open is listed
-under Status.
-
 `attr_decoder` reconstructs the colors of MPEG G-PCC point cloud slices with
 the predicting transform, for an XR headset processor, between its geometry
 and entropy decoders. It builds the levels of detail from a slice's geometry
@@ -17,10 +7,17 @@ and entropy decoders. It builds the levels of detail from a slice's geometry
 eight distance lanes, predicts its color by inverse squared distance or by
 the coded predictor index, adds the residual and sends the 10-bit color out.
 It is one flat block in ASAP7 with eleven SRAM macros, about 40,000
-synthesized cells (47,000 placed) and staggered-clock scan in four groups of
+synthesized cells (48,000 placed) and staggered-clock scan in four groups of
 four chains. One layout serves both speed grades of the processor's LPDDR5X
 memory, whose CK is the core clock: 1.0 GHz (LPDDR5X-8000) and 1066.7 MHz
 (LPDDR5X-8533).
+
+**Release 2.0** (base revision 2) takes the start-error interrupt of
+release 1.3 into the RTL: `REVISION` reads 0x0000_0200, and the layout is
+rebuilt on the unchanged outline, pins and pin order with every spare free
+again. Both speed grades are signed off (SIGNOFF PASS under `--release`,
+run 10). Release 1.3 (metal revision 1 on base revision 1, commit
+`0817b5e`) stays buildable from its own commit.
 
 ![Routed layout, run 10](doc/images/layout.png)
 
@@ -34,31 +31,33 @@ is in [doc/design_review.rst](doc/design_review.rst), the verification in
 
 ## Status
 
-Run 10 (`runs/run10_base_revision_2.rst`) built the layout of base
-revision 2 at commit `ac68357` twice with the same bytes
-(`runs/base_layers.sha256`, `make base_check`). `make signoff GRADE=8533`
-in the working build, at commit `197c05d`, gave SIGNOFF FAIL with 30 checks
-passed and one failed, `record` (116 excepted endpoints against the 120
-recorded for release 1.2). The figures below come from that run and its
-own checks. The 8000 grade has not been run on this layout.
+Run 10 (`runs/run10_base_revision_2.rst`) is the release run of release
+2.0. A clean clone with an empty build folder built the layout (the bytes
+of `runs/base_layers.sha256`) and, at commit `b871c10`, ran `make signoff
+GRADE=8533 SIGNOFF_ARGS=--release` and `GRADE=8000`. Both gave SIGNOFF
+PASS (31 checks passed, none pending), with the shift variant's power and
+IR and every own check passing. `make views`, `make reports` for both
+grades and, at commit `1e2012b`, `make views_readback` passed in the same
+clone. The figures below come from those runs.
 
-| Target | Requirement | LPDDR5X-8533 (0.9375 ns), run 10 | Source |
-|---|---|---|---|
-| Core clock | setup met at SS | +13.6 ps | sign-off `slack` |
-| Test clock | 200 MHz, shift and capture | +2.39 ns | sign-off `slack` |
-| Hold | met at FF in every mode | +9.8 ps (func, shift, capture) | sign-off `slack`, `make hold_margin` |
-| Revision | `REVISION` | 0x0000_0200 on the RTL and the netlist, in Verilator and in four states | sign-off `bench`, `gatesim`; `make bench-4state`, `make bench_4state_netlist` |
-| Prediction rate | 4 cycles a point at 8 lanes | 4.000; a whole slice 11,328 cycles | sign-off `bench` |
-| Outline | fixed at RTL freeze, 53% utilization | die 35,912 um2; 54.781% final (54.845% allowed: 54.5% and the spare and revision cells' 0.345%) | sign-off `goals`, `make targets` |
-| DRC, LVS | clean | `drc` and `lvs` pass | sign-off |
-| Static IR drop, dense func | 2.4% per rail at the workload (3% at 1.25x) | 1.18% (7.44 mV) | sign-off `ir` |
-| Static IR drop, random-data shift | the same | 0.11% (0.68 mV) | sign-off `ir`, shift variant |
-| Power, dense func and shift | estimate | 41.7 mW and 3.69 mW | sign-off `power` |
-| SLVT share | at most 28% of cells | 7.53% (3,617) | `make targets` |
-| Clock skew | 80 ps, core and each shift group | 42.3 ps core; groups 44.5, 22.5, 32.0, 21.0 ps (SS) | `make targets` |
-| Hold buffers | under 8% of cell area | 2.42% (2,797 buffers, 178.8 um2) | `make targets` |
-| Scan | 16 chains in 4 groups within 5%, one group an edge | 542 to 548 flops; shift simulation passes from all 4 counter states | `make scan_check_routed`, `make scan_sim_routed` |
-| Function | bench, coverage, mutants | 12 runs pass, also in four states; lines and branches 100%; 26/30 and 18/20 mutants; the eleven new-line mutants each fail a run | sign-off; `make new_line_mutants` |
+| Target | Requirement | LPDDR5X-8533 (0.9375 ns) | LPDDR5X-8000 (1.0 ns) | Source |
+|---|---|---|---|---|
+| Core clock | setup met at SS | +13.6 ps | +76.1 ps | sign-off `slack` |
+| Test clock | 200 MHz, shift and capture | +2.39 ns | +2.39 ns | sign-off `slack` |
+| Hold | met at FF in every mode | +9.8 ps | +9.8 ps | sign-off `slack`, `make hold_margin` |
+| Start-error interrupt registers | setup and hold in every mode | +251.0 ps, +16.7 ps | +313.5 ps, +16.7 ps | `make register_paths` |
+| Revision | `REVISION` | 0x0000_0200 on the RTL and the netlist, in Verilator and in four states | the same | sign-off `bench`, `gatesim`; `make bench-4state`, `make bench_4state_netlist` |
+| Prediction rate | 4 cycles a point at 8 lanes | 4.000; a whole slice 11,328 cycles | the same | sign-off `bench` |
+| Outline | fixed at RTL freeze, 53% utilization | die 35,912 um2; 54.781% final (54.845% allowed: 54.5% and the spare and revision cells' 0.345%) | one layout | sign-off `goals`, `make targets` |
+| DRC, LVS | clean | `drc` and `lvs` pass | pass | sign-off |
+| Static IR drop, dense func | 2.4% per rail at the workload (3% at 1.25x) | 1.18% (7.44 mV) | 1.11% (6.98 mV) | sign-off `ir` |
+| Static IR drop, random-data shift | the same | 0.11% (0.68 mV) | 0.11% (0.68 mV) | sign-off `ir`, shift variant |
+| Power, dense func and shift | estimate | 41.7 mW and 3.69 mW | 39.2 mW and 3.69 mW | sign-off `power` |
+| SLVT share | at most 28% of cells | 7.53% (3,617) | one layout | `make targets` |
+| Clock skew | 80 ps, core and each shift group | 42.3 ps core; groups 44.5, 22.5, 32.0, 21.0 ps (SS) | one layout | `make targets` |
+| Hold buffers | under 8% of cell area | 2.42% (2,797 buffers, 178.8 um2) | one layout | `make targets` |
+| Scan | 16 chains in 4 groups within 5%, one group an edge | 542 to 548 flops; shift simulation passes from all 4 counter states | one layout | `make scan_check_routed`, `make scan_sim_routed` |
+| Function | bench, coverage, mutants | 12 runs pass, also in four states; lines and branches 100%; 26/30 and 18/20 mutants; the eleven new-line mutants each fail a run | the same | sign-off; `make new_line_mutants` |
 
 Power and IR figures rest on the requirements' SRAM power estimates
 (scaled by the clock ratio in the 8533 grade) and on the macros'
@@ -74,21 +73,16 @@ commit's README and `runs/run09_release_1_3.rst`.
 
 Still open:
 
-* Release 2.0 is not signed off: the 8533 grade's figures in
-  `runs/signoff.csv` were renewed by a `--record` run of their own (size,
-  placement, slack, power, routing, exceptions), the 8000 grade's are not,
-  and both grades need their release run
-  from a clean checkout, with the shift variant, every own check, `make
-  views`, `make views_readback` and `make reports`.
-* The worst paths through the new registers (`error_enable_q`,
-  `irq_level_q`, `read_data_q[1]`) have not been reported on their own.
-* CI passed on a clean clone of `0b0ae31` in 23 minutes beside a sign-off
-  run; it has not been timed alone.
+* CI (`.ci/run` with an empty home folder) passed on a clean clone of
+  `1e2012b` in 22 min 46 s with nothing else running, over its 20-minute
+  aim. The early runs' `exceptions` check of both grades (about 9.5
+  minutes, side by side after the placed flow) is the longest part.
 * Sign-off's `rtl` check leaves some registers' next states to random runs,
-  and two of the six mutant survivors are argued, not proved
-  ([doc/verification.rst](doc/verification.rst)).
-* The views cannot match flat timing at every port; the causes known at
-  release 1.3 are listed in `flow/readback_known.txt`.
+  and two of the six mutant survivors (color store, LoD builder) are
+  argued, not proved ([doc/verification.rst](doc/verification.rst)).
+* The views cannot match flat timing at every port. The causes are listed
+  with their bounds in `flow/readback_known.txt`. On this layout the seven
+  longest scan input nets read up to 10.5 ps off in the Liberty view.
 
 ## Use
 
@@ -102,13 +96,13 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make ci` | The test command: model tests, the view read-back comparison's bad-table test, then sign-off's lock, design, bench (twelve runs), coverage and mutants beside the flow through global placement with its checks (spare check, chain check and their bad-input tests), then equivalence and its fault test beside `signoff run --early` for both grades |
 | `make bench` | Every bench run in Verilator; `make bench-4state` in the four-state simulator; `make bench_4state_netlist` runs `revision`, `start_error` and `start_error_reset` on the layout's final netlist in four states |
 | `make new_line_mutants` | Eleven mutants of the start-error interrupt lines, each of which must fail a bench run (about 50 minutes); `make new_line_mutants_fault_test` shows that a comment-only change survives and fails the check |
-| `make mutant-proofs` | Proofs that four mutant survivors change no port, with lemmas, each with a control that must be refuted (about 25 minutes with three threads) |
+| `make mutant-proofs` | Proofs that four mutant survivors change no port, with lemmas, each with a control that must be refuted (about 28 minutes with three threads) |
 | `make cases` | Writes the bench's cases from the reference model |
 | `make layout` | Synthesis to the routed, ECO-checked GDS in `build/flow/final.gds` |
 | `make views` | Hand-off views: GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, scan chains |
 | `make reports GRADE=...` | Per-mode timing, IR and power reports of the grade from the final database and its sign-off runs |
 | `make views_readback` | After `make views`: the abstract and the functional Liberty of both speed grades at SS and FF in a one-instance wrapper, each port's setup and hold slack against flat timing of the routed block (2 ps allowed, or a listed cause within its bound in `flow/readback_known.txt`), in `build/views/readback`; `make views_readback_test` shows that the comparison fails on bad tables |
-| `make signoff GRADE=8000` or `GRADE=8533` | The layout, the grade's whole sign-off in the dense variant, the shift variant's power and IR, and the project's own checks for the grade (targets, spares, hold margin, chains and shift simulation with their bad-input tests, four-state runs on the RTL and the netlists, equivalence); `SIGNOFF_ARGS=--release` for a release, or `SIGNOFF_ARGS=--record` in a run of its own to renew `runs/signoff.csv`. The default grade is 8000 |
+| `make signoff GRADE=8000` or `GRADE=8533` | The layout, the grade's whole sign-off in the dense variant, the shift variant's power and IR, and the project's own checks for the grade (targets, spares, hold margin, paths through the interrupt registers, chains and shift simulation with their bad-input tests, four-state runs on the RTL and the netlists, equivalence); `SIGNOFF_ARGS=--release` for a release, or `SIGNOFF_ARGS=--record` in a run of its own to renew `runs/signoff.csv`. The default grade is 8000 |
 
 Build results go to `build/`, which you can make a link to a scratch
 folder.
