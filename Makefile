@@ -59,7 +59,7 @@ signoff: layout signoff_inputs $(SCAN_DIR)/routed.v
 	$(MAKE) --no-print-directory -k own_checks GRADE=$(GRADE)
 
 own_checks: targets targets_test spares spares_test hold_margin register_paths scan_check_routed scan_check_test scan_sim_routed \
-  scan_sim_test bench-4state reset_xsim reset_xsim_netlist bench_4state_netlist equiv
+  scan_sim_test bench-4state reset_xsim reset_xsim_netlist bench_4state_netlist equiv equiv_fault_test
 
 clean:
 	rm -rf $(BUILD)/*

@@ -14,8 +14,16 @@ start_job() {
   name=$1
   shift
   echo "== started: $name"
-  rm -f $logs/$name.status
-  ( set +e; "$@" > $logs/$name.log 2>&1; echo $? > $logs/$name.status ) &
+  rm -f $logs/$name.status $logs/$name.status.new
+  ( set +e; "$@" > $logs/$name.log 2>&1; echo $? > $logs/$name.status.new; mv $logs/$name.status.new $logs/$name.status ) &
+}
+
+# Wait for one job and tell whether it passed
+wait_for() {
+  while [ ! -f $logs/$1.status ]; do
+    sleep 5
+  done
+  [ "$(cat $logs/$1.status)" = 0 ]
 }
 
 # Wait for the jobs, print each log, and fail if any job failed
@@ -63,20 +71,24 @@ placed_checks() {
   make --no-print-directory FLOW_THREADS=$threads scan_check_test
 }
 
-equiv_checks() {
-  make --no-print-directory equiv &&
-  make --no-print-directory equiv_fault_test
-}
-
 start_job function function_check
 start_job placed placed_checks
-finish_jobs function placed
 
-# Prove the placed netlist equal to the RTL, beside the early sign-off of both
-# speed grades on the placed design
-start_job equiv equiv_checks
-start_job early_8000 signoff run $config -j $((threads / 2)) --out build/signoff/ci_early --early $placed_def
-start_job early_8533 signoff run signoff/attr_decoder_8533.toml -j $((threads / 2)) --out build/signoff/ci_early_8533 --early $placed_def
-finish_jobs equiv early_8000 early_8533
+# Start the early sign-off of both speed grades on the placed design as soon as
+# it passes its checks, beside the bench
+if wait_for placed; then
+  start_job early_8000 signoff run $config -j $((threads / 2)) --out build/signoff/ci_early --early $placed_def
+  start_job early_8533 signoff run signoff/attr_decoder_8533.toml -j $((threads / 2)) --out build/signoff/ci_early_8533 \
+    --early $placed_def
+fi
+
+# Prove the placed netlist equal to the RTL once the bench has finished
+wait_for function || true
+if [ -f $logs/placed.status ] && [ "$(cat $logs/placed.status)" = 0 ]; then
+  start_job equiv make --no-print-directory equiv
+  finish_jobs function placed early_8000 early_8533 equiv
+else
+  finish_jobs function placed
+fi
 
 echo "CI PASS"

@@ -93,7 +93,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, the view read-back comparison's bad-table test, then sign-off's lock, design, bench (twelve runs), coverage and mutants beside the flow through global placement with its checks (spare check, chain check and their bad-input tests), then equivalence and its fault test beside `signoff run --early` for both grades |
+| `make ci` | The test command: model tests, the view read-back comparison's bad-table test, then sign-off's lock, design, bench (twelve runs), coverage and mutants beside the flow through global placement with its checks (spare check, chain check and their bad-input tests); `signoff run --early` for both grades starts once the placed checks pass, and equivalence once the bench has finished |
 | `make bench` | Every bench run in Verilator; `make bench-4state` in the four-state simulator; `make bench_4state_netlist` runs `revision`, `start_error` and `start_error_reset` on the layout's final netlist in four states |
 | `make new_line_mutants` | Eleven mutants of the start-error interrupt lines, each of which must fail a bench run (about 50 minutes); `make new_line_mutants_fault_test` shows that a comment-only change survives and fails the check |
 | `make mutant-proofs` | Proofs that four mutant survivors change no port, with lemmas, each with a control that must be refuted (about 28 minutes with three threads) |
@@ -102,7 +102,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make views` | Hand-off views: GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, scan chains |
 | `make reports GRADE=...` | Per-mode timing, IR and power reports of the grade from the final database and its sign-off runs |
 | `make views_readback` | After `make views`: the abstract and the functional Liberty of both speed grades at SS and FF in a one-instance wrapper, each port's setup and hold slack against flat timing of the routed block (2 ps allowed, or a listed cause within its bound in `flow/readback_known.txt`), in `build/views/readback`; `make views_readback_test` shows that the comparison fails on bad tables |
-| `make signoff GRADE=8000` or `GRADE=8533` | The layout, the grade's whole sign-off in the dense variant, the shift variant's power and IR, and the project's own checks for the grade (targets, spares, hold margin, paths through the interrupt registers, chains and shift simulation with their bad-input tests, four-state runs on the RTL and the netlists, equivalence); `SIGNOFF_ARGS=--release` for a release, or `SIGNOFF_ARGS=--record` in a run of its own to renew `runs/signoff.csv`. The default grade is 8000 |
+| `make signoff GRADE=8000` or `GRADE=8533` | The layout, the grade's whole sign-off in the dense variant, the shift variant's power and IR, and the project's own checks for the grade (targets, spares, hold margin, paths through the interrupt registers, chains and shift simulation with their bad-input tests, four-state runs on the RTL and the netlists, equivalence and its fault test); `SIGNOFF_ARGS=--release` for a release, or `SIGNOFF_ARGS=--record` in a run of its own to renew `runs/signoff.csv`. The default grade is 8000 |
 
 Build results go to `build/`, which you can make a link to a scratch
 folder.
