@@ -165,11 +165,18 @@ over 4.1 ns to spare.
 What is still open
 ------------------
 
-Every step of the release list ran. Two items stay open:
+Every step of the release list ran. ``.ci/run`` with an empty home folder,
+alone on the machine, passed on a clean clone of ``1e2012b`` in 1,366 s,
+over the 20-minute aim. The early sign-off of both grades (its
+``exceptions`` check takes 9.5 minutes) waited for the bench, and the
+equivalence fault test's search took 640 s of its 900 s. From ``bd6eca8``
+the early runs start once the placed checks pass, beside the bench, and the
+fault test runs in ``make signoff``. CI then passed in 829 s. The release
+clone, moved to ``94d8bae``, ran ``make equiv_fault_test`` alone, and the
+changed gate was found (11 min 39 s).
 
-* ``.ci/run`` with an empty home folder, alone on the machine, passed on a
-  clean clone of ``1e2012b`` in 1,366 s (22 min 46 s), over the 20-minute
-  aim.
+One item stays open:
+
 * The color store and LoD builder mutant survivors stay argued. ``make
   mutant-proofs`` now proves the fetch unit survivor with three new jobs,
   each with a refuted control (the verification notes give the jobs). At

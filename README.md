@@ -71,12 +71,14 @@ metal revision 1 levels, `make signoff GRADE=...` for the base revision 1
 levels, and `make views LAYOUT=eco1` for its views. Its figures are in that
 commit's README and `runs/run09_release_1_3.rst`.
 
+CI (`.ci/run` with an empty home folder, nothing else running) passed on a
+clean clone of `bd6eca8` in 13 min 49 s. At `1e2012b` it took 22 min 46 s,
+because the early sign-off waited for the bench and the equivalence fault
+test took 640 s; the early runs now start beside the bench and the fault
+test runs in `make signoff`.
+
 Still open:
 
-* CI (`.ci/run` with an empty home folder) passed on a clean clone of
-  `1e2012b` in 22 min 46 s with nothing else running, over its 20-minute
-  aim. The early runs' `exceptions` check of both grades (about 9.5
-  minutes, side by side after the placed flow) is the longest part.
 * Sign-off's `rtl` check leaves some registers' next states to random runs,
   and two of the six mutant survivors (color store, LoD builder) are
   argued, not proved ([doc/verification.rst](doc/verification.rst)).
