@@ -38,7 +38,10 @@ GRADE=8533 SIGNOFF_ARGS=--release` and `GRADE=8000`. Both gave SIGNOFF
 PASS (31 checks passed, none pending), with the shift variant's power and
 IR and every own check passing. `make views`, `make reports` for both
 grades and, at commit `1e2012b`, `make views_readback` passed in the same
-clone. The figures below come from those runs.
+clone. Commits after `b871c10` change the read-back bounds, the
+mutant proofs, CI, the own-check list (the equivalence fault test joined
+it and passed in the same clone at `94d8bae`) and documents, and no input
+of the layout or of sign-off. The figures below come from those runs.
 
 | Target | Requirement | LPDDR5X-8533 (0.9375 ns) | LPDDR5X-8000 (1.0 ns) | Source |
 |---|---|---|---|---|
