@@ -11,7 +11,7 @@ WEIGHT_ONE = 65536
 WEIGHT_HALF = 32768
 COLOR_MAX = 1023
 RESIDUAL_BITS = 14
-BASE_REVISION = 2
+BASE_REVISION = 3
 METAL_REVISION = 0
 
 
@@ -199,6 +199,7 @@ RELEASE_REVISIONS = {
     "1.2": (1, 0),
     "1.3": (1, 1),
     "2.0": (2, 0),
+    "3.0": (3, 0),
 }
 
 # first REVISION word with the start-error interrupt

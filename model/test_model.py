@@ -105,24 +105,24 @@ class LevelTest(unittest.TestCase):
 class RevisionTest(unittest.TestCase):
 
     def test_release_value(self):
-        self.assertEqual(attr_model.revision_word(), 0x200)
-        self.assertEqual((attr_model.BASE_REVISION, attr_model.METAL_REVISION), (2, 0))
+        self.assertEqual(attr_model.revision_word(), 0x300)
+        self.assertEqual((attr_model.BASE_REVISION, attr_model.METAL_REVISION), (3, 0))
 
     def test_release_table(self):
         words = {release: attr_model.revision_word(base, metal)
                  for release, (base, metal) in attr_model.RELEASE_REVISIONS.items()}
-        self.assertEqual(words, {"1.2": 0x100, "1.3": 0x101, "2.0": 0x200})
-        self.assertEqual(attr_model.RELEASE_REVISIONS["2.0"],
+        self.assertEqual(words, {"1.2": 0x100, "1.3": 0x101, "2.0": 0x200, "3.0": 0x300})
+        self.assertEqual(attr_model.RELEASE_REVISIONS["3.0"],
                          (attr_model.BASE_REVISION, attr_model.METAL_REVISION))
 
     def test_metal_change_moves_low_byte_only(self):
         self.assertEqual(attr_model.revision_word(base=1, metal=1), 0x101)
         self.assertEqual(attr_model.revision_word(metal=1) >> 8, attr_model.BASE_REVISION)
-        self.assertEqual(attr_model.revision_word(metal=1), 0x201)
+        self.assertEqual(attr_model.revision_word(metal=1), 0x301)
 
     def test_start_error_interrupt_by_whole_word(self):
-        present = {word: attr_model.has_start_error_interrupt(word) for word in (0x100, 0x101, 0x200, 0x201)}
-        self.assertEqual(present, {0x100: False, 0x101: True, 0x200: True, 0x201: True})
+        present = {word: attr_model.has_start_error_interrupt(word) for word in (0x100, 0x101, 0x200, 0x300, 0x301)}
+        self.assertEqual(present, {0x100: False, 0x101: True, 0x200: True, 0x300: True, 0x301: True})
 
     def test_release_1_3_rule_misses_release_2_0(self):
         # Release 1.3's rule, metal revision 1 in bits 7:0, is the erratum.
@@ -130,7 +130,9 @@ class RevisionTest(unittest.TestCase):
             return word & 0xFF == 1
         self.assertTrue(old_rule(0x101))
         self.assertFalse(old_rule(0x200))
+        self.assertFalse(old_rule(0x300))
         self.assertTrue(attr_model.has_start_error_interrupt(0x200))
+        self.assertTrue(attr_model.has_start_error_interrupt(0x300))
 
 
 class CandidateTest(unittest.TestCase):

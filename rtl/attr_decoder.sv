@@ -81,22 +81,23 @@ module attr_decoder
   logic        irq_level;
 
   reg_port u_reg_port (
-    .clk        (cfg_gclk),
-    .rst        (cfg_rst),
-    .cfg_req    (cfg_req),
-    .cfg_write  (cfg_write),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
-    .cfg_ack    (port_ack),
-    .cfg_rdata  (cfg_rdata),
-    .cfg_irq    (port_irq),
-    .req_level  (req_level),
-    .hold_write (hold_write),
-    .hold_addr  (hold_addr),
-    .hold_wdata (hold_wdata),
-    .ack_level  (ack_level),
-    .read_data  (read_data),
-    .irq_level  (irq_level)
+    .clk         (cfg_gclk),
+    .rst         (cfg_rst),
+    .reset_pin_n (cfg_rst_n),
+    .cfg_req     (cfg_req),
+    .cfg_write   (cfg_write),
+    .cfg_addr    (cfg_addr),
+    .cfg_wdata   (cfg_wdata),
+    .cfg_ack     (port_ack),
+    .cfg_rdata   (cfg_rdata),
+    .cfg_irq     (port_irq),
+    .req_level   (req_level),
+    .hold_write  (hold_write),
+    .hold_addr   (hold_addr),
+    .hold_wdata  (hold_wdata),
+    .ack_level   (ack_level),
+    .read_data   (read_data),
+    .irq_level   (irq_level)
   );
 
   assign cfg_ack = port_ack & !test_mode;

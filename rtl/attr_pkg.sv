@@ -25,7 +25,7 @@ package attr_pkg;
 
   // revision
   // The base-layer revision counts new mask sets. The metal revision is the value that the revision cells are wired to, and a metal-only change moves it.
-  localparam logic [7:0] BASE_REVISION = 8'd2;
+  localparam logic [7:0] BASE_REVISION = 8'd3;
   localparam logic [7:0] METAL_REVISION = 8'd0;
 
 endpackage

@@ -53,8 +53,17 @@ module reg_file
     .q   (req_seen)
   );
 
+  // Take a request only when it is seen in two cycles running
+  // The request gate can leave a pulse shorter than a core cycle when cfg_rst_n rises just after the port's
+  // reset synchronizer has taken it, and such a pulse must never start an access.
+  logic req_held_q;
+
+  always_ff @(posedge clk) begin
+    req_held_q <= req_seen;
+  end
+
   // Capture the held access once the request is seen
-  // The fields settled two cycles before the synchronized request rose, so they cross straight into flops that it enables.
+  // The fields settled three cycles before the request was taken, so they cross straight into flops that it enables.
   logic        ack_q;
   logic        perform_q;
   logic        capture;
@@ -62,7 +71,7 @@ module reg_file
   logic [5:0]  command_addr_q;
   logic [10:0] command_wdata_q;
 
-  assign capture = req_seen & ~ack_q & ~perform_q & ~rst;
+  assign capture = req_seen & req_held_q & ~ack_q & ~perform_q & ~rst;
 
   always_ff @(posedge clk) begin
     if (capture) begin
@@ -79,16 +88,20 @@ module reg_file
   always_ff @(posedge clk) begin
     if (rst) begin
       perform_q <= 1'b0;
-      ack_q <= 1'b0;
     end
     else begin
       perform_q <= capture;
-      if (perform_q) begin
-        ack_q <= 1'b1;
-      end
-      else if (!req_seen) begin
-        ack_q <= 1'b0;
-      end
+    end
+  end
+
+  // The acknowledge level has no reset and falls only with the request. A core reset therefore never
+  // withdraws an acknowledge that the port may already have seen, and never lets the access run twice.
+  always_ff @(posedge clk) begin
+    if (perform_q && !rst) begin
+      ack_q <= 1'b1;
+    end
+    else if (!req_seen) begin
+      ack_q <= 1'b0;
     end
   end
 
@@ -369,7 +382,8 @@ module reg_file
     endcase
   end
 
-  // The read word has no reset, so a core reset never changes it while the port may be sampling it.
+  // The read word has no reset and loads only on a performed read. The next read waits for the acknowledge
+  // to fall, which the port causes only after it has sampled the word.
   logic [31:0] read_data_q;
 
   always_ff @(posedge clk) begin

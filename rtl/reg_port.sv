@@ -3,6 +3,7 @@
 module reg_port (
   input  logic        clk,
   input  logic        rst,
+  input  logic        reset_pin_n,
   input  logic        cfg_req,
   input  logic        cfg_write,
   input  logic [5:0]  cfg_addr,
@@ -85,7 +86,9 @@ module reg_port (
   assign cfg_ack   = ack_q & ~rst;
   assign cfg_rdata = rdata_q & {32{~rst}};
 
-  assign req_level  = req_q;
+  // Hold the request level low from the reset pin's fall until the port's own reset has cleared req_q.
+  // Until then req_q holds its power-up or scanned value, and the core could take it for an access.
+  assign req_level  = req_q & ~rst & reset_pin_n;
   assign hold_write = hold_write_q;
   assign hold_addr  = hold_addr_q;
   assign hold_wdata = hold_wdata_q;

@@ -63,6 +63,17 @@ from = ["rst_n"]
 reason = "outside pin, asynchronous to clk, into the core's two-flop reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_clock_ctrl.u_cfg_rst_sync.meta_q", "u_reg_file.u_req_sync.meta_q"]
+reason = "outside pin, asynchronous to both clocks, into the register port's reset synchronizer, and through the gate that holds the request level low from the pin's fall into the core's request synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_ctrl.u_cfg_rst_sync.sync_q"]
+reason = "the register port's synchronized reset, which holds the request level low into the core's request synchronizer until the port's reset has cleared the request flop"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.hold_write_q", "u_reg_port.hold_addr_q", "u_reg_port.hold_wdata_q"]
 reason = "held steady while the request level is high; the core copies them only once its request synchronizer shows the request"
@@ -70,7 +81,7 @@ reason = "held steady while the request level is high; the core copies them only
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_file.read_data_q"]
-reason = "held steady while the acknowledge level is high and never reset; the port captures it only once its acknowledge synchronizer shows the acknowledge"
+reason = "loaded only by a performed read and held until the port has sampled it, because the next read waits for the acknowledge level to fall, which a core reset does not force; the port captures it only once its acknowledge synchronizer shows the acknowledge"
 
 # registers left to the random runs
 [[retimed]]
