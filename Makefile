@@ -35,6 +35,7 @@ include tests/new_line_mutants/mutants.mk
 include tools/tools.mk
 include flow/flow.mk
 include tools/sim.mk
+include tools/req_pulse.mk
 include scripts/targets.mk
 include scripts/scan.mk
 include scripts/reports.mk
@@ -59,7 +60,7 @@ signoff: layout signoff_inputs $(SCAN_DIR)/routed.v
 	$(MAKE) --no-print-directory -k own_checks GRADE=$(GRADE)
 
 own_checks: targets targets_test spares spares_test hold_margin register_paths scan_check_routed scan_check_test scan_sim_routed \
-  scan_sim_test bench-4state reset_xsim reset_xsim_netlist bench_4state_netlist equiv equiv_fault_test
+  scan_sim_test bench-4state reset_xsim reset_xsim_netlist req_pulse req_pulse_test bench_4state_netlist equiv equiv_fault_test
 
 clean:
 	rm -rf $(BUILD)/*

@@ -46,6 +46,12 @@ finish_jobs() {
 echo "== reference model"
 make --no-print-directory model-test
 
+# Show that the register file takes no request pulse shorter than a core cycle,
+# and that the bench fails on a copy without the filter
+echo "== request pulse filter"
+make --no-print-directory req_pulse
+make --no-print-directory req_pulse_test
+
 # Make the macro Liberty copies that the configuration names
 make --no-print-directory macro_libs
 
