@@ -48,7 +48,9 @@
       "+test=shift",
       "+test=revision",
       "+test=start_error",
-      "+test=start_error_reset"
+      "+test=start_error_reset",
+      "+test=reset_order",
+      "+test=reset_read"
     ]
   },
   "spec": "doc/plan.rst",

@@ -26,8 +26,8 @@ module attr_decoder_tb;
   localparam logic [5:0] ADDR_SLICES = 6'h08;
   localparam logic [5:0] ADDR_REVISION = 6'h09;
 
-  // revision of this release, base layers 2 and metal 0
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0200;
+  // revision of this release, base layers 3 and metal 0
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0300;
 
   // status fields
   localparam logic [31:0] ACTIVE = 32'h0000_0001;
@@ -120,7 +120,12 @@ module attr_decoder_tb;
   string test_name;
   int    seed;
   real   period_ns;
+  int    max_errors = MAX_ERRORS;
   longint watchdog_cycles = 300000;
+
+  // Both functional clocks stop low at their next edge while clocks_stopped
+  // is set, as they are held in test mode, and restart with a rising edge.
+  bit clocks_stopped = 1'b0;
 
   // core clock
   initial begin
@@ -130,7 +135,7 @@ module attr_decoder_tb;
     clk = 1'b0;
     forever begin
       #(period / 2.0);
-      clk = ~clk;
+      clk = ~clk & ~clocks_stopped;
     end
   end
 
@@ -140,7 +145,7 @@ module attr_decoder_tb;
     #3.3;
     forever begin
       #(CFG_PERIOD / 2.0);
-      cfg_clk = ~cfg_clk;
+      cfg_clk = ~cfg_clk & ~clocks_stopped;
     end
   end
 
@@ -160,7 +165,7 @@ module attr_decoder_tb;
   function automatic void fail(input string message);
     error_count = error_count + 1;
     $display("ERROR at %0.3f ns: %s", $realtime, message);
-    if (error_count >= MAX_ERRORS) begin
+    if (error_count >= max_errors) begin
       $display("BENCH FAIL: stopped after %0d errors", error_count);
       $finish;
     end
@@ -2323,6 +2328,421 @@ module attr_decoder_tb;
     run_sequence(entry, entry);
   endtask
 
+  // The port registers a request only once the acknowledge level of the
+  // access before it has fallen and crossed back, which takes up to two
+  // cfg_clk cycles after that access returns. After this many cycles with no
+  // request it takes the next one at its first edge.
+  localparam int PORT_IDLE_CYCLES = 3;
+
+  // Enter capture from functional mode with a register write raised, so that
+  // the capture edges leave it in the port's request flop and held fields as
+  // a scanned or power-up state could, then leave test mode with both resets
+  // low and the functional clocks still stopped.
+  task automatic capture_request(input int captures, input logic [5:0] address, input logic [31:0] data);
+    // Let the acknowledge level of the last access fall through the port's
+    // synchronizer first, so that the first capture edge takes the request.
+    repeat (PORT_IDLE_CYCLES) @(negedge cfg_clk);
+
+    // stop the functional clocks
+    irq_expected = -1;
+    clocks_stopped = 1'b1;
+    do
+      @(negedge test_clk);
+    while (clk !== 1'b0 || cfg_clk !== 1'b0);
+
+    // capture with the request raised
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    test_checking = 1'b1;
+    cfg_req = 1'b1;
+    cfg_write = 1'b1;
+    cfg_addr = address;
+    cfg_wdata = data;
+    repeat (captures) @(negedge test_clk);
+
+    // leave test mode with both resets low
+    test_checking = 1'b0;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    test_mode = 1'b0;
+    cfg_req = 1'b0;
+  endtask
+
+  // reset release times of the last sequence
+  real port_entry_time = 0.0;
+  real core_release_time = 0.0;
+
+  // Wait until both domains have left reset, then hand the streams and the
+  // interrupt back to the monitors
+  task automatic finish_release();
+    repeat (2) @(posedge clk);
+    repeat (2) @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    request_abandon();
+    irq_expected = 0;
+  endtask
+
+  // Start the functional clocks and release both resets in parallel. The
+  // core reset is released core_cycles core cycles after the clocks start,
+  // or with after_entry set, core_cycles core cycles after the port entered
+  // reset at its second cfg_clk edge with the pin low. The port reset is
+  // released after port_cycles cfg_clk cycles.
+  task automatic release_resets(input bit after_entry, input int core_cycles, input int port_cycles);
+    clocks_stopped = 1'b0;
+    fork
+      begin
+        if (after_entry)
+          repeat (2) @(posedge cfg_clk);
+        repeat (core_cycles) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        core_release_time = $realtime;
+      end
+      begin
+        repeat (2) @(posedge cfg_clk);
+        port_entry_time = $realtime;
+        repeat (port_cycles - 2) @(posedge cfg_clk);
+        @(negedge cfg_clk);
+        cfg_rst_n = 1'b1;
+      end
+    join
+    finish_release();
+  endtask
+
+  // Power-up order: both resets held low with the clocks stopped, then the
+  // clocks start, the core reset is released core_cycles core cycles after
+  // the port entered reset, and the port reset after it, extra_cycles
+  // cfg_clk cycles later than its first chance.
+  task automatic power_up_release(input int core_cycles, input int extra_cycles);
+    #(2.0 * CFG_PERIOD);
+    clocks_stopped = 1'b0;
+    repeat (2) @(posedge cfg_clk);
+    port_entry_time = $realtime;
+    repeat (core_cycles) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+    repeat (extra_cycles) @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    finish_release();
+  endtask
+
+  // registers that every reset returns to their defaults
+  localparam int DEFAULT_COUNT = 7;
+
+  function automatic logic [5:0] default_address(input int index);
+    case (index)
+      0:       return ADDR_POINTS;
+      1:       return ADDR_LEVELS;
+      2:       return ADDR_BASE;
+      3:       return ADDR_THRESHOLD;
+      4:       return ADDR_IRQ_ENABLE;
+      5:       return ADDR_STATUS;
+      default: return ADDR_SLICES;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] default_value(input int index);
+    case (index)
+      0:       return 32'h7FF;
+      1:       return 32'hF;
+      2:       return 32'hF;
+      3:       return 32'h3FF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // Read every register with a default and list those that differ from it
+  task automatic read_defaults(output string differences);
+    logic [31:0] data;
+    differences = "";
+    for (int index = 0; index < DEFAULT_COUNT; index++) begin
+      reg_read(default_address(index), data);
+      register_checks = register_checks + 1;
+      if (data !== default_value(index))
+        differences = {differences, $sformatf(" %s 0x%08h", register_name(default_address(index)), data)};
+    end
+  endtask
+
+  // rst_n placements after test mode: released 2 to 7 core cycles after the
+  // clocks start, then 0 to 23 core cycles after the port entered reset
+  localparam int EARLY_PLACEMENTS = 6;
+  localparam int ORDER_PLACEMENTS = 30;
+  localparam logic [31:0] HELD_POINTS = 32'h0AB;
+
+  int order_placements = 0;
+  int order_clean = 0;
+  int power_up_placements = 0;
+  int power_up_clean = 0;
+
+  function automatic string count_of(input int count, input string noun);
+    return $sformatf("%0d %s%s", count, noun, pick(count == 1, "", "s"));
+  endfunction
+
+  function automatic string describe_release(input bit after_entry, input int core_cycles, input int port_cycles);
+    return $sformatf("rst_n released %s after %s, cfg_rst_n after %s", count_of(core_cycles, "core cycle"),
+                     pick(after_entry, "the port entered reset", "the clocks started"),
+                     count_of(port_cycles, "cfg_clk cycle"));
+  endfunction
+
+  // One exit from test mode with a write held in the port, then the
+  // registers read back
+  task automatic order_trial(input int captures, input int placement);
+    bit after_entry;
+    int core_cycles;
+    int port_cycles;
+    string what;
+    string differences;
+
+    after_entry = placement >= EARLY_PLACEMENTS;
+    core_cycles = after_entry ? placement - EARLY_PLACEMENTS : placement + 2;
+    port_cycles = 2 + placement % 3;
+    what = $sformatf("IRQ_ENABLE write held by %s, %s", count_of(captures, "capture cycle"),
+                     describe_release(after_entry, core_cycles, port_cycles));
+    capture_request(captures, ADDR_IRQ_ENABLE, 32'h3);
+    release_resets(after_entry, core_cycles, port_cycles);
+    if (!after_entry && core_release_time >= port_entry_time)
+      fail($sformatf("%s: released after the port entered reset", what));
+    read_defaults(differences);
+    order_placements = order_placements + 1;
+    if (differences == "")
+      order_clean = order_clean + 1;
+    else
+      fail($sformatf("%s: not the defaults:%s", what, differences));
+    note($sformatf("%s: %s", what, pick(differences == "", "defaults", "differs")));
+  endtask
+
+  // One power-up sequence with a write held in the port
+  task automatic power_up_trial(input int core_cycles, input int extra_cycles);
+    string what;
+    string differences;
+
+    what = $sformatf("power-up, rst_n released %s after the port entered reset, cfg_rst_n %s later than it could",
+                     count_of(core_cycles, "core cycle"), count_of(extra_cycles, "cfg_clk cycle"));
+    capture_request(3, ADDR_IRQ_ENABLE, 32'h3);
+    power_up_release(core_cycles, extra_cycles);
+    if (core_release_time - port_entry_time >= CFG_PERIOD)
+      fail($sformatf("%s: released %0.3f ns after the port entered reset", what, core_release_time - port_entry_time));
+    read_defaults(differences);
+    power_up_placements = power_up_placements + 1;
+    if (differences == "")
+      power_up_clean = power_up_clean + 1;
+    else
+      fail($sformatf("%s: not the defaults:%s", what, differences));
+    note($sformatf("%s: %s", what, pick(differences == "", "defaults", "differs")));
+  endtask
+
+  // One exit from test mode with a POINTS write held in the port. POINTS
+  // must read its default and the next start must be ignored. The streams
+  // are armed but stopped, so that a start accepted in error fails here alone.
+  int held_points_ignored = 0;
+
+  task automatic held_points_trial(input int placement);
+    bit after_entry;
+    int core_cycles;
+    int port_cycles;
+    int entry;
+    int ignored;
+    logic [31:0] points;
+    logic [31:0] status;
+    string what;
+
+    after_entry = placement >= EARLY_PLACEMENTS;
+    core_cycles = after_entry ? placement - EARLY_PLACEMENTS : placement + 2;
+    port_cycles = 2 + placement % 3;
+    what = $sformatf("POINTS write held, %s", describe_release(after_entry, core_cycles, port_cycles));
+    capture_request(3, ADDR_POINTS, HELD_POINTS);
+    release_resets(after_entry, core_cycles, port_cycles);
+    reg_read(ADDR_POINTS, points);
+    reg_read(ADDR_STATUS, status);
+    register_checks = register_checks + 2;
+    if (points !== 32'h7FF || status !== 32'h0)
+      fail($sformatf("%s: POINTS 0x%08h and STATUS 0x%08h, expected 0x000007ff and 0", what, points, status));
+
+    // start without a POINTS write
+    entry = add_entry(0);
+    geom_enable = 1'b0;
+    res_enable = 1'b0;
+    armed_count = entry + 1;
+    colors_due = colors_due + points_of(entry);
+    reg_write(ADDR_CONTROL, 32'h1);
+    reg_read(ADDR_STATUS, status);
+    register_checks = register_checks + 1;
+    if (status === IGNORED) begin
+      held_points_ignored = held_points_ignored + 1;
+      request_abandon();
+    end else begin
+      fail($sformatf("%s: STATUS 0x%08h after a start with no POINTS write, expected 0x%08h", what, status, IGNORED));
+      pulse_core_reset(3, -1, ignored);
+    end
+    reg_write(ADDR_STATUS, IGNORED | REJECTED);
+    reg_expect(ADDR_STATUS, 32'h0, {what, ", STATUS[9:8] cleared"});
+    note($sformatf("%s: POINTS 0x%03h, start %s", what, points, pick(status === IGNORED, "ignored", "not ignored")));
+  endtask
+
+  // run: reset release order after test mode and at power-up, with a write
+  // left in the register port
+  task automatic run_reset_order();
+    int entry;
+    int port_window;
+
+    load_case("reset_small");
+    reset_both();
+
+    // after test mode, with the write at three stages of its crossing
+    note("IRQ_ENABLE write held in the port after test mode");
+    for (int captures = 1; captures <= 5; captures += 2)
+      for (int placement = 0; placement < ORDER_PLACEMENTS; placement++)
+        order_trial(captures, placement);
+    note($sformatf("%0d of %0d placements after test mode read every default", order_clean, order_placements));
+
+    // power-up order, core reset released first within a cfg_clk cycle of the port's entry
+    note("IRQ_ENABLE write held in the port at power-up");
+    port_window = int'($floor(CFG_PERIOD / period_ns));
+    for (int extra = 0; extra < 2; extra++)
+      for (int core_cycles = 0; core_cycles < port_window; core_cycles++)
+        power_up_trial(core_cycles, extra);
+    note($sformatf("%0d of %0d placements at power-up read every default", power_up_clean, power_up_placements));
+
+    // a held POINTS write must not count for the next start
+    note("POINTS write held in the port after test mode");
+    for (int placement = 0; placement < ORDER_PLACEMENTS; placement++)
+      held_points_trial(placement);
+    note($sformatf("%0d of %0d starts after a held POINTS write were ignored", held_points_ignored,
+                   ORDER_PLACEMENTS));
+
+    // a slice after all sequences
+    geom_enable = 1'b1;
+    res_enable = 1'b1;
+    entry = add_entry(0);
+    run_sequence(entry, entry);
+  endtask
+
+  // POINTS values of the short core reset trials
+  localparam logic [31:0] READ_POINTS = 32'h123;
+  localparam logic [31:0] WRITE_POINTS = 32'h155;
+  localparam logic [31:0] DEFAULT_POINTS = 32'h7FF;
+
+  // The core performs an access at most five core cycles after the port
+  // registers the request (two synchronizer stages, a second cycle with the
+  // request seen, capture, perform). It enters reset at least a cycle after
+  // the pin falls, so a reset falling this late finds the access performed.
+  localparam int PERFORM_CYCLES = 5;
+
+  // Sweep of the reset's start from the cfg_clk edge that registers the
+  // request to past the port's finishing edge three cycles later
+  localparam real SWEEP_STEP = 0.1;
+  localparam int SWEEP_STEPS = 320;
+
+  // placement counts by reset length: reads returning 0x123 and 0x7ff,
+  // writes leaving 0x7ff and 0x155, accesses performed before the reset
+  int reads_written [2:3] = '{default: 0};
+  int reads_default [2:3] = '{default: 0};
+  int writes_default [2:3] = '{default: 0};
+  int writes_kept [2:3] = '{default: 0};
+  int short_performed [2:3] = '{default: 0};
+
+  // One POINTS access with a core reset of the given length falling a given
+  // time after the cfg_clk edge at which the port registers the request.
+  // performed is set where that time shows the access performed before the
+  // reset. A missing acknowledge fails in cfg_access.
+  task automatic short_reset_access(input bit write, input int cycles, input real offset, output logic [31:0] data,
+                                    output bit performed);
+    bit completed;
+
+    repeat (PORT_IDLE_CYCLES) @(negedge cfg_clk);
+    fork
+      cfg_access(write, ADDR_POINTS, WRITE_POINTS, data, completed);
+      begin
+        while (cfg_req !== 1'b1)
+          @(cfg_req);
+        @(posedge cfg_clk);
+        #(offset);
+        rst_n = 1'b0;
+        #(cycles * period_ns);
+        rst_n = 1'b1;
+      end
+    join
+
+    // let the core leave reset
+    repeat (2) @(posedge clk);
+    performed = offset >= PERFORM_CYCLES * period_ns;
+  endtask
+
+  // A read and then a write of POINTS across a core reset at one placement.
+  // The read returns one whole value, the one read before the reset if it
+  // was performed then. The write is checked by a read without a reset: a
+  // write performed before the reset is undone by it and must not be
+  // performed again after it.
+  task automatic short_reset_trial(input int cycles, input real offset);
+    logic [31:0] data;
+    logic [31:0] write_data;
+    logic [31:0] points;
+    bit performed;
+    string what;
+
+    what = $sformatf("core reset of %0d cycles %0.1f ns after the request edge", cycles, offset);
+
+    // read
+    reg_write(ADDR_POINTS, READ_POINTS);
+    short_reset_access(1'b0, cycles, offset, data, performed);
+    register_checks = register_checks + 1;
+    if (data === READ_POINTS)
+      reads_written[cycles] = reads_written[cycles] + 1;
+    else if (data === DEFAULT_POINTS)
+      reads_default[cycles] = reads_default[cycles] + 1;
+    if (data !== READ_POINTS && data !== DEFAULT_POINTS)
+      fail($sformatf("read with a %s: 0x%08h is not the value of one read", what, data));
+    else if (performed && data !== READ_POINTS)
+      fail($sformatf("read with a %s: 0x%08h, but it was performed before the reset", what, data));
+    if (performed)
+      short_performed[cycles] = short_performed[cycles] + 1;
+
+    // write, then a read with no reset
+    short_reset_access(1'b1, cycles, offset, write_data, performed);
+    reg_read(ADDR_POINTS, points);
+    register_checks = register_checks + 1;
+    if (points === DEFAULT_POINTS)
+      writes_default[cycles] = writes_default[cycles] + 1;
+    else if (points === WRITE_POINTS)
+      writes_kept[cycles] = writes_kept[cycles] + 1;
+    if (points !== DEFAULT_POINTS && points !== WRITE_POINTS)
+      fail($sformatf("write with a %s: POINTS reads 0x%08h", what, points));
+    else if (performed && points !== DEFAULT_POINTS)
+      fail($sformatf("write with a %s: POINTS reads 0x%08h, so the write performed before the reset was performed again",
+                     what, points));
+    note($sformatf("%s: read 0x%03h, POINTS 0x%03h after the write%s", what, data, points,
+                   pick(performed, ", both performed before the reset", "")));
+  endtask
+
+  // run: reads and writes across a short core reset
+  task automatic run_reset_read();
+    int entry;
+
+    load_case("reset_small");
+    reset_both();
+
+    for (int cycles = 2; cycles <= 3; cycles++) begin
+      note($sformatf("core resets of %0d cycles across POINTS accesses, %0.1f ns steps", cycles, SWEEP_STEP));
+      for (int step = 0; step <= SWEEP_STEPS; step++)
+        short_reset_trial(cycles, step * SWEEP_STEP);
+      note($sformatf("core resets of %0d cycles: %0d placements, %0d with the access performed before the reset",
+                     cycles, SWEEP_STEPS + 1, short_performed[cycles]));
+      note($sformatf("core resets of %0d cycles: reads returned 0x123 in %0d and 0x7ff in %0d placements",
+                     cycles, reads_written[cycles], reads_default[cycles]));
+      note($sformatf("core resets of %0d cycles: writes left POINTS 0x7ff in %0d and 0x155 in %0d placements",
+                     cycles, writes_default[cycles], writes_kept[cycles]));
+      if (reads_written[cycles] == 0 || reads_default[cycles] == 0
+          || writes_default[cycles] == 0 || writes_kept[cycles] == 0)
+        fail($sformatf("core resets of %0d cycles did not cover an access performed before and one after", cycles));
+    end
+
+    // a slice after all resets
+    entry = add_entry(0);
+    run_sequence(entry, entry);
+  endtask
+
   // main sequence
   initial begin
     // settings
@@ -2330,6 +2750,7 @@ module attr_decoder_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
     geom_random = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
     res_random = 32'h8765_4321 ^ (seed * 32'h85EB_CA6B);
     out_random = 32'h0F1E_2D3C ^ (seed * 32'hC2B2_AE35);
@@ -2351,6 +2772,8 @@ module attr_decoder_tb;
       "revision":     run_revision();
       "start_error":  run_start_error();
       "start_error_reset": run_start_error_reset();
+      "reset_order":  run_reset_order();
+      "reset_read":   run_reset_read();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
