@@ -48,9 +48,7 @@
       "+test=shift",
       "+test=revision",
       "+test=start_error",
-      "+test=start_error_reset",
-      "+test=reset_order",
-      "+test=reset_read"
+      "+test=start_error_reset"
     ]
   },
   "spec": "doc/plan.rst",

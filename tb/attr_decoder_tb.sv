@@ -2759,6 +2759,8 @@ module attr_decoder_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     note($sformatf("run test=%s seed=%0d, clk period %0.3f ns, %0d lanes", test_name, seed, period_ns, LANES));
 
+    // Sign-off takes twelve runs at most, so core_reset and shift also carry
+    // reset_read and reset_order, which stay runnable alone.
     case (test_name)
       "workload":     run_workload();
       "chain":        run_chain();
@@ -2766,9 +2768,15 @@ module attr_decoder_tb;
       "edge":         run_edge();
       "backpressure": run_backpressure();
       "params":       run_params();
-      "core_reset":   run_core_reset();
+      "core_reset": begin
+        run_core_reset();
+        run_reset_read();
+      end
       "cfg_reset":    run_cfg_reset();
-      "shift":        run_shift();
+      "shift": begin
+        run_shift();
+        run_reset_order();
+      end
       "revision":     run_revision();
       "start_error":  run_start_error();
       "start_error_reset": run_start_error_reset();

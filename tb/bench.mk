@@ -15,7 +15,7 @@ BENCH_CELLS ?= $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p
 BENCH_BINARY = $(BENCH_DIR)/obj/attr_decoder_tb
 
 # runs, as the sign-off bench list gives them
-BENCH_RUNS = workload chain random edge backpressure params core_reset cfg_reset shift revision start_error start_error_reset reset_order reset_read
+BENCH_RUNS = workload chain random edge backpressure params core_reset cfg_reset shift revision start_error start_error_reset
 BENCH_ARGS_random = +seed=1
 BENCH_ARGS_backpressure = +seed=2
 
