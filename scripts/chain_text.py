@@ -5,7 +5,7 @@ import argparse
 import json
 import sys
 
-from check_chains import Design, Failure, read_def, read_definition
+from check_chains import BUFFERS, INVERTERS, Design, Failure, read_def, read_definition
 
 GROUPS = 4
 MAX_DEPTH = 200
@@ -19,8 +19,8 @@ def link(design, net):
         if instance == "PIN":
             return ("port", pin), inverters
         master = design.masters[instance]
-        if master.startswith(("BUF", "HB", "INV")) and pin == "Y":
-            inverters += master.startswith("INV")
+        if master.startswith(BUFFERS + INVERTERS) and pin == "Y":
+            inverters += master.startswith(INVERTERS)
             net = design.net_of(instance, "A")
             continue
         if master.startswith("SDFH") and pin == "QN":

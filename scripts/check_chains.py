@@ -20,6 +20,10 @@ SPARE_FLOP = re.compile(r"^spare_c\d+_flop$")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 MAX_DEPTH = 200
 
+# Cells that a chain link may pass, repair's clock inverters among them
+BUFFERS = ("BUF", "HB")
+INVERTERS = ("INV", "CKINV")
+
 
 class Failure(Exception):
     pass
@@ -119,8 +123,8 @@ class Design:
                 source = ("port", pin)
                 break
             master = self.masters[instance]
-            if master.startswith(("BUF", "HB", "INV")) and pin == "Y":
-                inverted ^= master.startswith("INV")
+            if master.startswith(BUFFERS + INVERTERS) and pin == "Y":
+                inverted ^= master.startswith(INVERTERS)
                 net = self.net_of(instance, "A")
                 continue
             if master.startswith("SDFH") and pin == "QN":
