@@ -220,7 +220,7 @@ specification alone.
    * - 23
      - On the last level, which collects all finer points, a node can
        hold more than eight points, and earlier ones outside the last 16
-       ranks are not candidates.
+       ranks are candidates only where they lie in the parent window.
      - minor
      - The specification states this limit of the window.
      - The model's unit tests.
@@ -260,8 +260,14 @@ specification alone.
      - After test mode the scanned state can hold a request level and
        perform a random access.
      - minor
-     - The document requires both resets after test mode.
-     - ``test=shift`` ends with both resets and a slice.
+     - The documents require both resets low together after test mode,
+       released in either order. The request level is gated by the
+       ``cfg_rst_n`` pin and the register port's synchronized reset, so
+       the core cannot take the scanned request even when its own reset
+       ends first (base revision 3).
+     - ``test=reset_order`` (after test mode and at power-up, the core
+       reset released first), and ``test=shift``, which ends with both
+       resets and a slice.
 
 Review of the spare cells and the revision register
 ---------------------------------------------------
@@ -660,3 +666,63 @@ metal revision to 0.
      - The model takes base revision 2 and metal revision 0, and its
        tests check the three released values.
      - ``make model-test`` in CI.
+
+Review of base revision 3
+-------------------------
+
+These findings concern base revision 3 (release 3.0), which mends the
+register port crossing at resets and times ``scan_en`` in the test modes.
+The change was worked through from the requirements, the plan, the
+interface and the change itself, case by case over every reset order,
+width and phase of an access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 56
+     - The request gate opens for a moment after both resets. With the
+       request flop holding a write from power-up or scan, ``cfg_rst_n``
+       low for exactly two ``cfg_clk`` cycles rises a few tens of
+       picoseconds after the edge at which the port's reset synchronizer
+       took it. The pin is high before the synchronized reset reaches the
+       gate, so the request level pulses for the clock-to-output and wire
+       delay. A ``clk`` edge in that pulse shows the request to the core
+       for one cycle, and a core released at the same time performs the
+       stale write.
+     - serious
+     - The core takes a request only when its synchronizer shows it in
+       two ``clk`` cycles running (``req_held_q``), so no pulse shorter
+       than a core cycle starts an access. The two-cycle reset minimum
+       stays. The access latency grows by one core cycle, well inside
+       the same ``cfg_clk`` cycle.
+     - ``make req_pulse``, pulses of every width below one ``clk``
+       period at every phase against the register file, and
+       ``make req_pulse_test``, which shows that the bench fails on the
+       register file without the filter.
+   * - 57
+     - The implementation constraints read the register port and the
+       test port files together, so ``cfg_rst_n`` also has the 2 ns input
+       delay on ``test_clk``. A bound on ``cfg_rst_n`` without a capture
+       clock also binds those test-clock paths to one core period, which
+       they cannot meet: synthesis missed by 1.1 ns, and repair raised
+       the SLVT share from 5.6% to 20% chasing it.
+     - serious
+     - The bound and the hold false path of ``cfg_rst_n`` name their
+       capture clocks (``clk`` and ``cfg_clk``), as those of ``rst_n``
+       do.
+     - The flow's own timing at global placement in CI, and sign-off
+       ``slack`` and ``exceptions`` in every mode.
+   * - 58
+     - The integration notes said that ``cfg_rst_n`` reaches only its
+       own synchronizer and gave it the 4 ns register port budget, which
+       no longer holds: it also reaches the core's request synchronizer,
+       and it is asynchronous.
+     - minor
+     - The notes' test section and port table say so.
+     - The integration notes. Pattern generation was not run here.

@@ -17,7 +17,7 @@ Instance and views
 
 You instantiate the module ``attr_decoder`` with the ports of the interface
 document's section "Ports". It has no parameters. ``make views`` writes the
-hand-off views of the base revision 2 layout (release 2.0) into
+hand-off views of the base revision 3 layout (release 3.0) into
 ``build/views``:
 
 ======================================== ====================================
@@ -147,8 +147,11 @@ capture   1             0           ``attr_decoder_capture_ss.lib``,       ``att
                                     ``attr_decoder_capture_ff.lib``
 ========= ============= =========== ====================================== =================================
 
-The two functional SDCs differ only in the core clock's period and the
-crossing bounds. No arc of the timing models depends on the period, so the
+The shift and capture SDCs leave ``scan_en`` free rather than holding it
+at the mode's value, so its 2 ns budget is timed on both edges to every
+scan enable, group clock gate and SRAM enable, and their views carry its
+setup and hold arcs. The two functional SDCs differ only in the core
+clock's period and the crossing bounds. No arc of the timing models depends on the period, so the
 two functional Liberty files are the same apart from their library names.
 The test modes run on ``test_clk`` alone and have one view for both
 grades.
@@ -177,6 +180,12 @@ access or a slice. At power-up:
    waits for the core if the core is still in reset.
 #. Write the slice parameters, then ``CONTROL``.
 
+Whatever state power-up left in the flops, every register then reads its
+default and no register access has been performed. ``cfg_rst_n`` holds the
+register port's request to the core low from the moment it falls, so the
+core never takes a request that the port's flops powered up with, even
+when the core leaves reset first.
+
 Memory contents are neither cleared nor needed after a reset. A core reset
 in the middle of a slice leaves unsent words in the geometry and entropy
 decoders, which the next slice would take. Restart both decoders before
@@ -195,9 +204,9 @@ group ``g`` shifts on edges ``4n+g``, counted from the first edge at which
 ``scan_en`` is sampled high, as the interface document's section "Test
 mode" gives in full. A full load therefore takes four ``test_clk`` cycles
 for each flop of the longest chain. In capture every group takes every
-edge. The chains of release 2.0 were derived again by placement, so its
-chain definition differs from those of releases 1.2 and 1.3. Use the
-chain definition of the release that you test.
+edge. The chains are derived again by placement for each set of base
+layers, so the chain definition of release 3.0 differs from those of
+earlier releases. Use the chain definition of the release that you test.
 
 A pattern generator needs the following:
 
@@ -216,13 +225,16 @@ A pattern generator needs the following:
   capture.
 * The two phase counter flops, which are not scanned and are cleared while
   ``scan_en`` is low.
-* The resets. ``rst_n`` and ``cfg_rst_n`` reach only the first stage of
-  their synchronizers, so in test mode they are ordinary inputs, and each
-  domain's reset comes from the scanned second stage.
+* The resets. ``rst_n`` reaches only the first stage of its
+  synchronizer, and ``cfg_rst_n`` that of its own and, through the gate
+  that holds the request low, that of the core's request synchronizer. In
+  test mode they are ordinary inputs, and each domain's reset comes from
+  the scanned second stage.
 * The memories, which are not scanned, have no test view and are not
   accessed while ``scan_en`` is high. Take their read data as unknown.
 
-After test mode, assert both resets before any transfer.
+After test mode, take both resets low together and release them as at
+power-up (see Resets_) before any transfer.
 
 Port environment
 ----------------
@@ -240,7 +252,8 @@ Ports                                        Clock        Delay (max)      Modes
 ``res_valid``, ``res_data``, ``out_ready``   ``clk``      500 ps input     func
 ``geom_ready``, ``res_ready``,               ``clk``      450 ps output    func
 ``out_valid``, ``out_data``
-Register port pins except ``cfg_clk``        ``cfg_clk``  4 ns             func
+Register port pins except ``cfg_clk``,       ``cfg_clk``  4 ns             func
+``cfg_rst_n``
 ``scan_in``, ``scan_out``                    ``clk``      500 ps input,    func
                                                           450 ps output
 Every port except the clocks                 ``test_clk`` 2 ns             shift,
@@ -248,7 +261,9 @@ Every port except the clocks                 ``test_clk`` 2 ns             shift
 ============================================ ============ ================ ==========
 
 ``rst_n`` is asynchronous and only bounded to one ``clk`` period into its
-synchronizer. Every stream input except ``out_ready`` goes straight into a
+synchronizer. ``cfg_rst_n`` is asynchronous too, and is bounded to one
+``clk`` period into the register port's reset synchronizer and, through
+the request gate, into the core's request synchronizer. Every stream input except ``out_ready`` goes straight into a
 register, and every stream output comes from one.
 
 Revision register
@@ -265,6 +280,7 @@ Release   Base layers    Metal revision   ``REVISION`` reads Start-error interru
 1.2       1              0                0x0000_0100        No
 1.3       1              1                0x0000_0101        Yes, made in metal
 2.0       2              0                0x0000_0200        Yes
+3.0       3              0                0x0000_0300        Yes
 ========= ============== ================ ================== =======================
 
 .. [#] These releases have no ``REVISION`` register, and address 0x09
@@ -300,6 +316,21 @@ the test of bits 7:0 by the whole-word comparison above. Release 2.0 was
 not given metal revision 1 on its new base layers to suit such drivers,
 because bits 7:0 count the metal fixes made on one set of base layers.
 
+Erratum of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 parts (``REVISION`` 0x0000_0200) have two faults in the
+register port crossing that release 3.0 mends. First, when both resets
+end, the core can perform one register access that no master made, left
+in the register port's flops by power-up or scan, if the core leaves
+reset within about four ``cfg_clk`` cycles after ``cfg_rst_n`` falls. On
+such a part, keep ``rst_n`` low until ``cfg_rst_n`` has been low for four
+``cfg_clk`` cycles, and write ``IRQ_ENABLE`` and every parameter before
+the first start. Second, a read that the core performed just before a
+core reset of a few cycles can return a mix of the value read before the
+reset and the one read after it. Read the register again when its access
+overlapped a core reset.
+
 Older drivers
 ~~~~~~~~~~~~~
 
@@ -326,19 +357,20 @@ Known limits
   8533 grade's func setup at SS. Their figures are below.
 * The timing views give each port one lumped capacitance, the total of its
   net inside the block. Your driver sees the extracted RC network of that
-  net in the block's own timing. Through the views of release 2.0 the scan
+  net in the block's own timing. Through the views of release 3.0 the scan
   inputs read setup worse and hold better than the block's own timing, by
-  up to 5 ps, and by up to 10.5 ps on the seven whose nets are 16 fF or more
-  (``scan_in[3]`` the most). Keep that much more hold margin on the scan
-  inputs at chip level. Every ``cfg_clk`` port moves by up to 3 ps through
+  up to 5 ps, and by up to 7.6 ps on ``scan_in[2]`` and ``scan_in[9]``,
+  whose nets are 16.3 and 15.2 fF. Keep that much more hold margin on the
+  scan inputs at chip level. Every ``cfg_clk`` port moves by up to 3 ps through
   the driver on ``cfg_clk``, and the outputs on ``clk`` read hold up to
   2.5 ps better (``make views_readback``, bounds in
   ``flow/readback_known.txt``).
-* ``rst_n`` is bounded by a max delay that ignores clock latency, and a
-  Liberty setup arc cannot express that, so the views read ``rst_n`` about
-  350 ps (SS) and 195 ps (FF) better than the block's own timing. Bound
-  ``rst_n`` at chip level from its source to the block pin instead, as
-  given at the end of these notes.
+* ``rst_n`` and ``cfg_rst_n`` are bounded by max delays that ignore clock
+  latency, and a Liberty setup arc cannot express that, so the views read
+  ``rst_n`` about 335 ps (SS) and 185 ps (FF) better than the block's own
+  timing, and ``cfg_rst_n`` about 235 and 130 ps. Bound both at chip level
+  from their sources to the block pins instead, as given at the end of
+  these notes.
 * If you time the block flat with the kit's sequential Liberty, note that
   its clock gate cells put a ``when`` condition on the ``CLK`` to ``GCLK``
   arc. Under the modes' case analysis OpenROAD's timer then carried no
@@ -401,3 +433,9 @@ from the board driver through the pin to the first synchronizer stage and
 24 ps of setup there, so ``rst_n`` must reach the block pin within one core
 period less about 235 ps of the ``clk`` edge, counted from the mean arrival
 of ``clk`` at the block's flops as the port budgets are.
+
+For ``cfg_rst_n``, the block's own timing at SS in run 11 leaves 403 ps
+(8000 grade) and 340 ps (8533 grade) of its one-core-period bound with the
+pin's delay at 0, counted from the mean arrival of ``cfg_clk`` at the
+block's flops. Bring ``cfg_rst_n`` to the block pin within that time of
+the ``cfg_clk`` edge.

@@ -5,7 +5,7 @@ The block has three streams on its north edge, a register port on its
 south edge, and the clocks, resets and test ports. This document gives
 what you see at each port, fully enough to verify the block from its
 pins. The function that links the streams is in the specification.
-It describes release 2.0 (base revision 2, metal revision 0).
+It describes release 3.0 (base revision 3, metal revision 0).
 
 Ports
 -----
@@ -73,7 +73,9 @@ A slice moves through the streams as follows:
    slice is active. ``geom_ready`` is low at all other times.
 #. Exactly ``N`` residual words are taken, in decoding rank order, once the
    slice is active. ``res_ready`` is low at all other times. Residuals
-   may be taken before the geometry is complete.
+   may be taken before the geometry is complete. ``geom_ready`` and
+   ``res_ready`` rise within four ``clk`` cycles after the slice becomes
+   active.
 #. Exactly ``N`` color words are sent, in decoding rank order. The word of
    rank ``N-1`` has bit 63 set.
 
@@ -81,7 +83,13 @@ The slice ends when its last color word is taken. The next slice becomes
 active only after that, so the streams of two slices never interleave.
 
 In the prediction phase, with ``res_valid`` and ``out_ready`` held high,
-one color word is sent every four ``clk`` cycles.
+one color word is sent every four ``clk`` cycles. With ``res_valid`` and
+``out_ready`` held high, the first color word of a slice is offered at
+the ``clk`` edge 65 cycles plus the ordering count (specification, Slice
+flow) after the one at which the last geometry word is taken, 325 cycles
+for one full level of 2,048 points. With ``out_ready`` held high, the
+colors keep the pace of the residuals, down to one word every four
+cycles.
 
 Registers
 ---------
@@ -107,7 +115,7 @@ Addr  Name           Access Default Fields
 0x07  ``IRQ_ENABLE`` RW     0       [0] slice-done interrupt enable,
                                     [1] start-error interrupt enable
 0x08  ``SLICES``     R      0       [15:0] slices completed, modulo 65,536
-0x09  ``REVISION``   R      0x200   [7:0] metal revision, [15:8] base-layer
+0x09  ``REVISION``   R      0x300   [7:0] metal revision, [15:8] base-layer
                                     revision
 ===== ============== ====== ======= =========================================
 
@@ -122,15 +130,17 @@ read returns the value last written. A write changes only the shadow set,
 never the parameters of a slice that is already armed or running.
 
 ``STATUS`` phase is 0 when idle, 1 in ingest, 2 in ordering and 3 in
-prediction. Bits 8 and 9 are sticky and are cleared by writing 1 to them.
+prediction. The phase reads 1 until the last geometry word is taken and 3
+from the first color word on, and moves only forward through 1, 2 and 3.
+The cycles of the changes are not specified. Bits 8 and 9 are sticky and are cleared by writing 1 to them.
 Bit 2 is set by every write of ``POINTS`` and cleared when a start is
 accepted.
 
 ``REVISION`` is a constant that tells software which revision of the block
 it runs on. Bits 15:8 hold the base-layer revision, which changes only
-with a new set of base layers and is 2. Bits 7:0 hold the metal revision,
+with a new set of base layers and is 3. Bits 7:0 hold the metal revision,
 which is raised by a change made in metal layers alone and is 0. The
-register therefore reads 0x0000_0200. Bits 31:16 read as 0. Compare the
+register therefore reads 0x0000_0300. Bits 31:16 read as 0. Compare the
 whole word, never bits 7:0 alone, when you decide what a part has. The
 values of earlier releases are listed in the *Attribute decoder
 integration notes*, section "Revision register". ``REVISION`` reads the
@@ -144,8 +154,10 @@ register.
 
    (IRQ_STATUS[0] & IRQ_ENABLE[0]) | (IRQ_STATUS[1] & IRQ_ENABLE[1])
 
-delayed by the synchronizer into ``cfg_clk`` (two to three ``cfg_clk``
-cycles).
+registered on ``clk`` and then synchronized into ``cfg_clk``. A slice
+end, or a performed write that changes the level, is sampled on
+``cfg_irq`` two to three ``cfg_clk`` cycles plus up to two ``clk`` cycles
+after it.
 
 Starting a slice
 ~~~~~~~~~~~~~~~~
@@ -213,16 +225,24 @@ You raise ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``
 and hold all four steady until you sample ``cfg_ack`` high at a rising edge
 of ``cfg_clk``. In the next cycle you may lower ``cfg_req`` or present the
 next request. ``cfg_ack`` is high for exactly one cycle for each access,
-with the read data on ``cfg_rdata`` (0 for a write). An access takes about
-six ``cfg_clk`` cycles, because the request and the acknowledge each cross
-between the clock domains through a two-stage synchronizer.
+with the read data on ``cfg_rdata`` (0 for a write). You sample
+``cfg_ack`` high at most six ``cfg_clk`` cycles after you raise
+``cfg_req``, or after the core leaves reset if it is in reset, because the
+request and the acknowledge each cross between the clock domains through
+a two-stage synchronizer, and a request that follows an acknowledge waits
+until the port sees the acknowledge fall.
 
 The crossing is a four-phase handshake of two levels, a request level on
 ``cfg_clk`` and an acknowledge level on ``clk``. The register port raises
 its request only while it sees the acknowledge low. The core performs the
 access once when it sees the request high and its acknowledge low, then
-raises its acknowledge, and lowers it when the request falls. Both levels
-reset to 0. Recovery from a register port reset relies on ``clk`` being
+raises its acknowledge, and lowers it when the request falls. The request
+level is held low from the moment ``cfg_rst_n`` falls until the register
+port's reset has cleared it, so the core never takes a request that
+power-up or scan left behind. The acknowledge level has no reset. It falls
+only when the core sees the request low, during a core reset as well, so
+a core reset never withdraws an acknowledge that the port may already
+have seen, and no access is performed twice. Recovery from a register port reset relies on ``clk`` being
 much faster than ``cfg_clk``, as it is at 1.0 GHz against 100 MHz. With a
 core clock slower than the port clock, the late acknowledge of an
 abandoned request can complete the next one.
@@ -236,6 +256,11 @@ its clock at which the reset pin is sampled low, and leaves it at the
 second rising edge at which the pin is sampled high. Hold a reset low for
 at least two cycles of its clock.
 
+At power-up and after test mode, hold both resets low together, each for
+at least two cycles of its own clock while both clocks run, and release
+them in either order. Every register then reads its default, and no
+register access is performed that you did not make.
+
 Core reset (``rst_n``)
   Abandons the slice and any pending start, empties the streams' buffers,
   returns every register to its default and clears ``STATUS`` and the
@@ -243,14 +268,17 @@ Core reset (``rst_n``)
   While the core is in reset, ``geom_ready``, ``res_ready`` and
   ``out_valid`` are low, so no stream word is transferred, and no register
   access is performed. An access that the core performed before the reset
-  can still be acknowledged during it, with the data it read then, up to
-  three ``cfg_clk`` cycles after the reset began. Repeat any write
-  acknowledged in that window.
+  is acknowledged as it would be without the reset, with the data that it
+  read then, up to four ``cfg_clk`` cycles after ``rst_n`` falls, and a
+  write among them is undone by the reset. Repeat any write acknowledged
+  in that window. Any other access waits without acknowledge until the
+  core leaves reset, and is then performed once.
   Words offered on the streams during the first two edges of a reset may
   still be taken.
 
 Register port reset (``cfg_rst_n``)
-  Clears only the request level and ``cfg_ack``. While it is in reset,
+  Withdraws the request from the core as soon as the pin falls, and clears
+  only the request level and ``cfg_ack``. While it is in reset,
   ``cfg_ack`` is low. ``cfg_irq`` keeps following the core.
 
 Outcome where requests meet
@@ -275,15 +303,15 @@ Write 1 to ``IRQ_STATUS[0]`` as a slice ends    The slice end wins and the bit
 Write 1 to ``IRQ_STATUS[1]``                    Ignored. The bit follows
                                                 ``STATUS[9:8]``.
 Core reset during an access                     If the core performed the
-                                                access before the reset and
-                                                its acknowledge had crossed,
-                                                the access is acknowledged
-                                                (a write is then undone by
-                                                the reset). Otherwise it
-                                                waits, without acknowledge,
-                                                until the core leaves reset,
-                                                and is then performed, again
-                                                if it had been performed.
+                                                access before the reset, it
+                                                is acknowledged with the
+                                                data read then (a write is
+                                                then undone by the reset).
+                                                Otherwise it waits, without
+                                                acknowledge, until the core
+                                                leaves reset, and is then
+                                                performed. No access is
+                                                performed twice.
 Register port reset during an access            The access may or may not be
                                                 performed. Repeat it after
                                                 the reset.
@@ -321,5 +349,5 @@ which ``scan_en`` is sampled high as edge 0, group ``g`` shifts on edges
 output, so a chain inverts every bit that passes a flop. In capture
 (``scan_en`` low) all four groups take every edge.
 
-After test mode, assert both resets before any transfer, because the
-scanned state is arbitrary.
+After test mode, hold both resets low together as at power-up (see
+`Resets`_) before any transfer, because the scanned state is arbitrary.

@@ -83,7 +83,8 @@ because their index is at least ``N``.
 The two sets together are the "parent and sibling nodes" of the
 requirements. The last level also collects every finer and every
 duplicated point, so a node can hold more than eight points of the last
-level. Its earlier points outside the last 16 ranks are not candidates.
+level. Its earlier points outside the last 16 ranks are candidates only
+where they lie in the parent window.
 
 Nearest three
 ~~~~~~~~~~~~~
@@ -356,7 +357,15 @@ synchronous reset, because the kit's scan flops have no asynchronous
 reset. The register port crosses to the core by the four-phase level
 handshake of the interface document. Its request, acknowledge and
 interrupt levels pass through two-flop synchronizers. The held address,
-data and read data are qualified by them. Crossings are bounded by
+data and read data are qualified by them. The request level is the
+request flop gated by the register port's synchronized reset and by the
+``cfg_rst_n`` pin itself, so it falls with the pin, before the port's own
+reset has acted, and the core never takes a request that power-up or scan
+left in the flop. The core's acknowledge flop has no reset and falls only
+when the synchronized request is low. A core reset therefore never
+withdraws an acknowledge that the port may already have seen, the core
+never performs one access twice, and the read data register holds from
+the read until the port has sampled it. Crossings are bounded by
 ``set_max_delay -ignore_clock_latency`` of one core period (1.0 or
 0.9375 ns) with hold false paths, each with its reason in the constraints.
 
@@ -512,13 +521,13 @@ Revision register
 
 ``REVISION`` (address 0x09, read-only) gives the base-layer revision in
 bits 15:8 and the metal revision in bits 7:0. The base-layer revision is
-the RTL constant ``BASE_REVISION`` in ``attr_pkg``, which is 2 in release
-2.0 (1 in releases 1.2 and 1.3). Each bit of the metal revision comes
+the RTL constant ``BASE_REVISION`` in ``attr_pkg``, which is 3 in release
+3.0 (2 in release 2.0, 1 in releases 1.2 and 1.3). Each bit of the metal revision comes
 from ``metal_revision``, which places a tie-high and a tie-low cell of the
 kit side by side for the bit and wires the bit to one of them, as its
 ``VALUE`` parameter says. ``VALUE`` is ``METAL_REVISION`` in ``attr_pkg``,
-0 in release 2.0, so every bit is wired to its tie-low cell and the
-register reads 0x0000_0200. Both cells are kept by synthesis and by the
+0 in release 3.0, so every bit is wired to its tie-low cell and the
+register reads 0x0000_0300. Both cells are kept by synthesis and by the
 floorplan, and the placement stage fixes each pair beside the read
 multiplexer that the bit feeds. A metal fix moves a bit's net from one
 cell of its pair to the other in metal alone, so the base layers do not
@@ -574,9 +583,9 @@ while any logic cell lies farther than 18 um (Manhattan, as every
 distance here) from every placed cluster, a cluster is added at the
 centroid of the far cells around the farthest one.
 Cells that global placement left over a macro are not counted, because
-legalization moves them. In the layout of base revision 2 (the build whose
-checksums ``runs/base_layers.sha256`` holds) the stage placed 84 clusters,
-59 by density and 25 for coverage, 117.6 um2 in all, and none of them is in
+legalization moves them. In the layout of base revision 3 (the build whose
+checksums ``runs/base_layers.sha256`` holds) the stage placed 86 clusters,
+57 by density and 29 for coverage, 120.4 um2 in all, and none of them is in
 use.
 
 The longest distance from a cell of the synthesized logic to the centre
@@ -630,10 +639,41 @@ which also names the spares that the fix uses.
 
 The chain check, the shift simulation and the spare check read the list
 of used spares in ``flow/spares_used.tsv``, one pin connection a line.
-The list is empty in release 2.0, so every spare is held to the rules
+The list is empty in release 3.0, so every spare is held to the rules
 above. A metal fix lists its connections there, and the checks then
 expect the listed flop in its chain, the listed pins on their logic nets
 and the revision bits on the cells that the fix chose.
+
+Base revision 3
+---------------
+
+Release 3.0 is base revision 3. It mends the register port crossing at
+resets and changes no other function. In release 2.0 the core could take
+the request flop's power-up or scanned value for an access when its own
+reset ended before the register port's had acted, and a core reset of a
+few cycles during a read let the core perform the read again while the
+port was sampling its result. The request level and the acknowledge flop
+now behave as Clocks and resets gives.
+
+========================================= ================================ ================================
+Item                                      Release 2.0 (base 2, metal 0)    Release 3.0 (base 3, metal 0)
+========================================= ================================ ================================
+Request level to the core                 Request flop                     Request flop and the port's
+                                                                           synchronized reset and the
+                                                                           ``cfg_rst_n`` pin
+Core's acknowledge flop                   Reset by the core reset          No reset, falls with the
+                                                                           request
+``cfg_rst_n`` constraint                  4 ns input on ``cfg_clk``        Asynchronous, bounded to one
+                                                                           core period
+``scan_en`` in shift and capture          Held by case analysis            Free, timed at 2 ns
+``REVISION`` (0x09)                       0x0000_0200                      0x0000_0300
+========================================= ================================ ================================
+
+Every other register, bit, port and budget is unchanged. The runs
+``reset_order`` and ``reset_read`` join every run list. The layout is
+rebuilt by the unchanged scripts on the unchanged outline, pins and pin
+order, so the chain definition and the hand-off views are those of this
+layout, and ``runs/base_layers.sha256`` holds its checksums.
 
 Base revision 2
 ---------------

@@ -10,7 +10,7 @@ Bench runs
 ----------
 
 Every run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog ends a
-hung run. The whole set takes about one second in Verilator. ``make
+hung run. The whole set takes a few seconds in Verilator. ``make
 bench`` runs it there, and ``make bench-4state`` runs it in the four-state
 simulator from unknown initial state.
 
@@ -32,12 +32,14 @@ Run                    What it checks
                        IRQ, SLICES, defaults, ``REVISION`` and unlisted addresses.
 ``core_reset``         Core reset in ingest and in prediction, and across a
                        register access at each phase, ``REVISION`` read in the
-                       first cycle after a core reset and across one.
+                       first cycle after a core reset and across one, then the
+                       part ``reset_read`` below.
 ``cfg_reset``          Register port reset at each phase of an access and of a
                        start, and across a ``REVISION`` read or write, with a
                        read in the first cycle after the reset.
 ``shift``              Test mode with shift and capture, no transfer on any
-                       port, group 0 shifting, then both resets and a slice.
+                       port, group 0 shifting, then both resets and a slice,
+                       then the part ``reset_order`` below.
 ``revision``           ``REVISION`` after both resets, in each phase of a slice
                        and after it, and 156 writes to it, after each of which
                        it and every other register read as before, while the
@@ -54,9 +56,22 @@ Run                    What it checks
                        repeated after a ``cfg_rst_n`` pulse that lost its
                        acknowledge: the repeat is ignored or rejected, and
                        ``STATUS[1:0]`` and ``SLICES`` tell the driver what ran.
+``reset_order``        Part of ``shift`` (sign-off takes twelve runs at most),
+                       and runnable alone. A register write left in the port
+                       by capture cycles in test mode, then both resets
+                       released in 140 placements: the core first, before or
+                       up to 23 core cycles after the port enters reset, in
+                       power-up order, and with a held ``POINTS`` write
+                       followed by a start. Every register must read its
+                       default and the start must be ignored.
+``reset_read``         Part of ``core_reset``, and runnable alone. A two- and
+                       a three-cycle core reset swept in 0.1 ns steps across a
+                       read and a write: each read returns one whole value,
+                       the value before the reset where the core performed
+                       the read first, and no write is performed twice.
 ====================== ==========================================================
 
-The bench expects ``REVISION`` to read 0x0000_0200 (base revision 2, metal
+The bench expects ``REVISION`` to read 0x0000_0300 (base revision 3, metal
 revision 0) wherever it reads it.
 
 Figures from ``test=workload`` at commit ``e916b1c``: ``lanes`` 8,
@@ -313,7 +328,8 @@ error term dropped, the enable's write bits swapped, the enable left out of
 reset, each flag alone as the start error, the error term gated by the
 slice-done enable or by no enable, the ``IRQ_STATUS`` read bits swapped,
 the enable loaded from bit 2, ``IRQ_ENABLE[1]`` reading the wrong enable,
-and ``REVISION`` left at base revision 1. Each mutant is built in Verilator
+and ``REVISION`` left at the previous base revision (1 then, 2 since base
+revision 3). Each mutant is built in Verilator
 from its own copy of ``rtl/``, after an unmutated copy has passed all
 twelve runs. At commit ``5c2eca9`` every mutant was caught, the enable left
 out of reset by ``start_error_reset`` and the other ten by
@@ -322,11 +338,59 @@ out of reset by ``start_error_reset`` and the other ten by
 (``start_error_reset``) and ``IRQ_ENABLE[1]`` reading the wrong enable
 (``start_error``). ``make new_line_mutants_fault_test`` adds a
 comment-only change, which survives, so the check fails as it must. These
-mutants were not run in the four-state simulator.
+mutants were not run in the four-state simulator, and the check has not
+been run again on base revision 3.
 
 ``make bench_4state_netlist`` runs ``revision``, ``start_error`` and
 ``start_error_reset`` on the layout's final netlist in the four-state
 simulator, with the kit's cell models and timing checks off. All three
 passed on the base revision 2 layout (commit ``ec848ff``), as did the
 twelve runs of ``make bench-4state`` on the RTL.
+
+Register port crossing at resets
+--------------------------------
+
+Base revision 3 mends two faults of the crossing, a request that power-up
+or scan left in the register port taken by the core after both resets, and
+a read performed again by the core after a short core reset while the
+port sampled its result. The runs ``reset_order`` and ``reset_read`` (the last parts of
+``shift`` and ``core_reset``) were written from the interface document's
+reset rules and run on the RTL of
+release 2.0 (commit ``1f714ba``) and of base revision 3 (commit
+``36e9f01``), in Verilator and in the four-state simulator:
+
+=================================== ================== ================== ==================
+Part                                Base revision 3,   Release 2.0,       Release 2.0,
+                                    both periods       1.0 ns             0.9375 ns
+=================================== ================== ================== ==================
+``reset_order``, after test mode    90 of 90 pass      48 of 90 fail      51 of 90 fail
+``reset_order``, power-up order     20 of 20 pass      20 of 20 fail      20 of 20 fail
+``reset_order``, held ``POINTS``    30 of 30 pass      16 of 30 fail      17 of 30 fail
+``reset_read``, two-cycle reset:    0, 0               193, 223           202, 230
+wrong reads, writes performed twice
+``reset_read``, three-cycle reset:  0, 0               183, 213           193, 222
+wrong reads, writes performed twice
+=================================== ================== ================== ==================
+
+On release 2.0 every failing placement of ``reset_order`` read the held
+value (``IRQ_ENABLE`` 0x3, or ``POINTS`` 0x0AB with the next start
+accepted), and ``reset_read`` returned the default 0x7FF for reads that
+the core had performed before the reset. The fourteen runs pass on base
+revision 3 at both periods. The ports cannot show whether an access whose
+reset began 2.2 to 5 ns after its request edge was performed before the
+reset, so those placements are checked for a whole value only, and a
+write that was lost cannot be told from one that was undone.
+
+The RTL bench has no delays, so it cannot show the pulse that the request
+gate gives when ``cfg_rst_n`` rises just after the port's reset
+synchronizer has taken it (design review, base revision 3). ``make
+req_pulse`` drives the register file alone with pulses of 20 ps up to 0.9
+of a core period at every phase in 20 ps steps, with a held write, and
+across the end of a core reset (5,190 pulses at 1.0 ns and 4,689 at
+0.9375 ns, 2,354 and 2,157 of them across a clock edge), and none starts
+an access. ``make req_pulse_test`` runs the same bench on a copy without
+the two-cycle filter, where 2,354 and 2,157 pulses start an access, so the
+bench fails as it must. Metastable resolution is not simulated. Pulses
+whose edge falls exactly on a clock edge were always resolved as not
+sampled by the simulator, so they test nothing beyond the others.
 
