@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 threads=${CI_THREADS:-8}
 config=signoff/attr_decoder.toml
 placed_def=build/flow/results/asap7/attr_decoder/base/3_3_place_gp.def
+legal_def=build/flow/results/asap7/attr_decoder/base/3_5_place_dp.def
 logs=build/ci
 mkdir -p $logs
 
@@ -69,9 +70,10 @@ placed_checks() {
   echo "== flow through global placement, held to the floorplan" &&
   make --no-print-directory FLOW_THREADS=$threads flow_check &&
   make --no-print-directory FLOW_THREADS=$threads flow_check_test &&
-  echo "== spare cells" &&
-  make --no-print-directory spares SPARE_DEF=$placed_def &&
-  make --no-print-directory spares_test SPARE_DEF=$placed_def &&
+  echo "== spare cells, on the legalized placement" &&
+  make --no-print-directory FLOW_THREADS=$threads place &&
+  make --no-print-directory spares SPARE_DEF=$legal_def &&
+  make --no-print-directory spares_test SPARE_DEF=$legal_def &&
   echo "== scan chains" &&
   make --no-print-directory FLOW_THREADS=$threads scan_check &&
   make --no-print-directory FLOW_THREADS=$threads scan_check_test
