@@ -33,5 +33,5 @@ attr_decoder_8533-dense,power_mw,41.497
 attr_decoder_8533-dense,rate_margin_cycles,0
 attr_decoder_8533-dense,setup_slack_ns,0.014198
 attr_decoder_8533-dense,synth_cells,40097
-attr_decoder_8533-dense,timed_endpoints,56481
+attr_decoder_8533-dense,timed_endpoints,74596
 attr_decoder_8533-dense,wire_length_um,368984
