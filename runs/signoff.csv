@@ -15,7 +15,7 @@ attr_decoder-dense,power_mw,38.9471
 attr_decoder-dense,rate_margin_cycles,0
 attr_decoder-dense,setup_slack_ns,0.076698
 attr_decoder-dense,synth_cells,40097
-attr_decoder-dense,timed_endpoints,56481
+attr_decoder-dense,timed_endpoints,74596
 attr_decoder-dense,wire_length_um,368984
 attr_decoder_8533-dense,bench_chain_point_cycles,4
 attr_decoder_8533-dense,bench_lanes,8
