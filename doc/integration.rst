@@ -380,8 +380,8 @@ Known limits
 Measured figures
 ----------------
 
-The figures below come from run 10, the release run of release 2.0 (base
-revision 2), whose record is in ``runs/run10_base_revision_2.rst``. Both grades sign off the same layout, so the
+The figures below come from run 11, the release run of release 3.0 (base
+revision 3), whose record is in ``runs/run11_base_revision_3.rst``. Both grades sign off the same layout, so the
 figures that do not depend on the clock period are the same in both. The
 insertion delays are the ones that ``make reports`` takes from the sign-off
 runs: each flop clock pin's arrival, midway between its early and late
@@ -391,24 +391,26 @@ the 5% derates. The macros' clock pins are left out.
 =========================================== ======================== ======================== ==================
 Figure                                      LPDDR5X-8000 (1.0 ns)    LPDDR5X-8533 (0.9375 ns) Source
 =========================================== ======================== ======================== ==================
-Setup slack, func, SS                       +76.1 ps                 +13.6 ps                 Sign-off
-Setup slack, shift and capture, SS          +2.39 ns                 +2.39 ns                 Sign-off
-Hold slack, every mode, FF                  +9.8 ps                  +9.8 ps                  Sign-off,
+Setup slack, func, SS                       +76.7 ps                 +14.2 ps                 Sign-off
+Setup slack, shift and capture, SS          +1.47 ns (``scan_en``)   +1.47 ns                 Sign-off
+Hold slack, func, FF                        +9.9 ps                  +9.9 ps                  Sign-off,
                                                                                               ``make hold_margin``
-Clock skew, worst group, SS                 44.5 ps of the 80 ps     44.5 ps                  ``make targets``
+Hold slack, shift and capture, FF           +6.6 ps                  +6.6 ps                  Sign-off,
+                                                                                              ``make hold_margin``
+Clock skew, worst group, SS                 36.7 ps of the 80 ps     36.7 ps                  ``make targets``
                                             allowed
-Static drop, dense slices in func           1.11% (6.98 mV)          1.18% (7.44 mV)          Sign-off, estimate
-Static drop, random-data shift              0.11% (0.68 mV)          0.11% (0.68 mV)          Sign-off, estimate
-Drop left for the chip, dense workload      8.14 mV (1.29%) at its   7.68 mV (1.22%) at its   Derived
-                                            power, 10.2 mV (1.62%)   power, 9.6 mV (1.52%)
+Static drop, dense slices in func           0.98% (6.14 mV)          1.04% (6.54 mV)          Sign-off, estimate
+Static drop, random-data shift              0.10% (0.64 mV)          0.10% (0.64 mV)          Sign-off, estimate
+Drop left for the chip, dense workload      8.98 mV (1.43%) at its   8.58 mV (1.36%) at its   Derived
+                                            power, 11.2 mV (1.78%)   power, 10.7 mV (1.70%)
                                             at 1.25 times            at 1.25 times
-Power, dense func                           39.2 mW                  41.7 mW                  Sign-off, estimate
-Power, random-data shift                    3.69 mW                  3.69 mW                  Sign-off, estimate
-Leakage added by the threshold mix, SS      0.208 mW                 0.208 mW                 ``make leakage``
+Power, dense func                           38.9 mW                  41.5 mW                  Sign-off, estimate
+Power, random-data shift                    3.62 mW                  3.62 mW                  Sign-off, estimate
+Leakage added by the threshold mix, SS      0.194 mW                   0.194 mW                   ``make leakage``
 Scan chain length                           542 to 548 flops         the same                 Chain check
 Test clock cycles for a full load           2,192 (10.96 us at       the same                 Derived
                                             200 MHz)
-``REVISION``                                0x0000_0200              the same                 Bench
+``REVISION``                                0x0000_0300              the same                 Bench
 =========================================== ======================== ======================== ==================
 
 The drop left for the chip is the budget (2.4% of 0.63 V at the
@@ -417,15 +419,15 @@ power. The shift power is averaged over the 300 shift cycles of the
 random-data workload alone. Release 1.1 gave 9.9 and 10.3 mW, averaged
 over a bench run that also decoded slices.
 
-Clock insertion delay from the clock port to the flop clock pins, run 10,
+Clock insertion delay from the clock port to the flop clock pins, run 11,
 the same in both grades:
 
 ============ =============== ============= =================== ============= ===================
 Clock        Mode            Mean at SS    Range at SS         Mean at FF    Range at FF
 ============ =============== ============= =================== ============= ===================
-``clk``      func            390.4 ps      378.5 to 416.8 ps   209.7 ps      198.6 to 228.3 ps
-``cfg_clk``  func            258.4 ps      257.6 to 259.1 ps   145.4 ps      144.7 to 146.0 ps
-``test_clk`` shift, capture  424.0 ps      411.8 to 450.5 ps   225.7 ps      214.6 to 244.3 ps
+``clk``      func            389.6 ps      378.7 to 418.2 ps   207.4 ps      193.2 to 227.3 ps
+``cfg_clk``  func            272.5 ps      272.3 to 272.8 ps   150.4 ps      149.6 to 151.3 ps
+``test_clk`` shift, capture  426.7 ps      415.7 to 455.3 ps   225.2 ps      211.0 to 245.1 ps
 ============ =============== ============= =================== ============= ===================
 
 For ``rst_n``, the block's own timing at SS in the 8000 grade of run 07 gave 210 ps

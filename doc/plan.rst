@@ -361,7 +361,10 @@ data and read data are qualified by them. The request level is the
 request flop gated by the register port's synchronized reset and by the
 ``cfg_rst_n`` pin itself, so it falls with the pin, before the port's own
 reset has acted, and the core never takes a request that power-up or scan
-left in the flop. The core's acknowledge flop has no reset and falls only
+left in the flop. The gate can leave a pulse shorter than a core cycle when
+``cfg_rst_n`` rises just after the port's reset synchronizer has taken it,
+so the core takes a request only when its synchronizer shows it in two
+cycles running. The core's acknowledge flop has no reset and falls only
 when the synchronized request is low. A core reset therefore never
 withdraws an acknowledge that the port may already have seen, the core
 never performs one access twice, and the read data register holds from
@@ -661,6 +664,7 @@ Item                                      Release 2.0 (base 2, metal 0)    Relea
 Request level to the core                 Request flop                     Request flop and the port's
                                                                            synchronized reset and the
                                                                            ``cfg_rst_n`` pin
+Request taken by the core                 When its synchronizer shows it   When shown in two cycles running
 Core's acknowledge flop                   Reset by the core reset          No reset, falls with the
                                                                            request
 ``cfg_rst_n`` constraint                  4 ns input on ``cfg_clk``        Asynchronous, bounded to one

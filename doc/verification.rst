@@ -344,8 +344,8 @@ been run again on base revision 3.
 ``make bench_4state_netlist`` runs ``revision``, ``start_error`` and
 ``start_error_reset`` on the layout's final netlist in the four-state
 simulator, with the kit's cell models and timing checks off. All three
-passed on the base revision 2 layout (commit ``ec848ff``), as did the
-twelve runs of ``make bench-4state`` on the RTL.
+passed on the base revision 3 layout in the release run (run 11), as did
+the twelve runs of ``make bench-4state`` on the RTL at both periods.
 
 Register port crossing at resets
 --------------------------------

@@ -119,3 +119,13 @@ without the macros (11,236 um2).
      - 0
      - 7,381
      - ``run10_base_revision_2.rst``
+   * - 11
+     - 5e9ccc9, e1fc4de, e558260
+     - Base revision 3: routed, ECO, release sign-off of both grades from a clean checkout, views and read-back
+     - +14.2 (8533), +76.7 (8000)
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 7,294
+     - ``run11_base_revision_3.rst``
